@@ -397,6 +397,17 @@ module canceller #(
     end
   end
 
-  loop_in_time : assert property (@(posedge clk) disable iff (!rst_n || clear) (loop_pending && !cf_valid) |-> (loop_age < 5'd14));
+  // CHECKS
+  // The checks hold from the first reset on: before it, the registers
+  // that they read keep their power-up values. Synthesis sweeps this
+  // register, which nothing but the checks reads.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  loop_in_time : assert property (@(posedge clk) disable iff (!reset_seen || !rst_n || clear) (loop_pending && !cf_valid) |-> (loop_age < 5'd14));
 
 endmodule

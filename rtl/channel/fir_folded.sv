@@ -460,10 +460,20 @@ module fir_folded #(
   end
 
   // CHECKS
+  // The checks hold from the first reset on: before it, the registers
+  // that they read keep their power-up values. Synthesis sweeps this
+  // register, which nothing but the checks reads.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Inputs must be further apart than the TERMS + 5 cycles that the terms
   // take. The strobe rules leave 90 cycles at the channel filters.
   input_while_idle: assert property (
-    @(posedge clk) disable iff (!rst_n || flush)
+    @(posedge clk) disable iff (!reset_seen || !rst_n || flush)
     in_valid |-> !(shift_real || |token || read_valid || pair_valid || part_valid || product_valid)
   );
 

@@ -288,8 +288,18 @@ module fir_transposed #(
   end
 
   // CHECKS
+  // The checks hold from the first reset on: before it, the registers
+  // that they read keep their power-up values. Synthesis sweeps this
+  // register, which nothing but the checks reads.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   input_apart: assert property (
-    @(posedge clk) disable iff (!rst_n || flush)
+    @(posedge clk) disable iff (!reset_seen || !rst_n || flush)
     in_valid |=> !in_valid
   );
 

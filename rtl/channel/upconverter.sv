@@ -294,13 +294,23 @@ module upconverter (
   );
 
   // CHECKS
+  // The checks hold from the first reset on: before it, the registers
+  // that they read keep their power-up values. Synthesis sweeps this
+  // register, which nothing but the checks reads.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   chan_output_aligned: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!reset_seen || !rst_n)
     first_valid[CHAN_LATENCY] && first_phase[CHAN_LATENCY][1:0] == 2'd0 |-> chan_valid
   );
 
   half1_output_aligned: assert property (
-    @(posedge clk) disable iff (!rst_n)
+    @(posedge clk) disable iff (!reset_seen || !rst_n)
     second_valid[HALF_LATENCY] && !second_phase[HALF_LATENCY][0] |-> half1_valid
   );
 
