@@ -236,10 +236,15 @@ Mutant survivors
 
 Sign-off's mutant check draws 30 mutants over all modules and 20 in control
 logic at each level. At the top the bench catches 23 of the 30 (the bar is
-26) and 14 of the 20, with the runs of commit 817e437. The top's proofs
-(whether a survivor changes an output at all) did not finish within the
-check's time at this size, so every survivor below counts. We read each one
-against the RTL and the specification.
+26) and 14 of the 20, with the runs of commit 817e437, and again with the
+mutant check on the tree of 23386e2 (the same draw and verdicts). The top's
+proofs (whether a survivor changes an output at all) never finish. In the
+run of 23386e2 both were stopped by the machine's memory limit, because the
+proof's model maps the delay lines of the four partitions' channel filters
+(arrays of 242 words with 363 fixed-index reads each) into multiplexer trees,
+as the partition's rtl check does (``signoff/pending``). Every survivor
+below therefore counts. We read each one against the RTL and the
+specification.
 
 - Load enables whose register feeds only logic sampled right after a valid
   load, so the register holds the same value when it is read: the

@@ -109,6 +109,16 @@ area is standard-cell area.
      - 
      - 
      - 
+   * - assertions wait for the first reset (gate-level runs from a random start); netlist byte-identical
+     - 23386e2
+     - channel
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: *First synthesis and the lane count* (``first_synthesis.rst``),
 *Partition placement timing* (``partition_placement_timing.rst``), *Routed
