@@ -175,9 +175,12 @@ module fir_folded #(
   // DELAY LINE
   // Odd entries hold the complement. The kit's flops have only an inverted
   // output, so each entry then loads the output of the one before as it is,
-  // and the line needs no inverters.
-  logic signed [IN_W-1:0] line_i [LINE];
-  logic signed [IN_W-1:0] line_q [LINE];
+  // and the line needs no inverters. The lines are packed arrays: every
+  // entry is read at a fixed index, and a packed line is plain registers to
+  // any tool, where an unpacked one may be taken for a memory and mapped
+  // into multiplexers.
+  logic [LINE-1:0][IN_W-1:0] line_i;
+  logic [LINE-1:0][IN_W-1:0] line_q;
 
   always_ff @(posedge clk) begin
     if (shift) begin
