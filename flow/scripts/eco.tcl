@@ -7,6 +7,11 @@ set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/reports/eco.spef
 read_spef $build_dir/reports/eco.spef
+# The port budgets follow the tree's mean arrival, which the constraints
+# take when they are read: read them again on the extracted wires, as the
+# final stage and sign-off do, or input paths read up to 2 ps too good.
+read_sdc $::env(PNR_SDC)
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_worst_slack -min
 
