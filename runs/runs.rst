@@ -119,6 +119,36 @@ area is standard-cell area.
      - 
      - 
      - 
+   * - packed delay lines in the channel filters (sign-off rtl check); ECO reads the constraints on extracted wires
+     - f99224c
+     - channel
+     - routed, ECO, GDS
+     - +2.16
+     - 0
+     - +10.15
+     - 0
+     - 0
+     - 24,593
+   * - on that partition
+     - f99224c
+     - lacework
+     - routed, GDS
+     - +24.19
+     - 0
+     - +12.38
+     - 0
+     - 0
+     - 27,422
+   * - whole sign-off runs of 2364649 on those layouts (sign-off's own figures)
+     - 2364649
+     - both
+     - sign-off
+     - channel -0.82, top +27.6
+     - 
+     - channel +9.5, top +11.9
+     - 
+     - 0
+     - 
 
 Records: *First synthesis and the lane count* (``first_synthesis.rst``),
 *Partition placement timing* (``partition_placement_timing.rst``), *Routed

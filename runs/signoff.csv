@@ -2,31 +2,31 @@ name,figure,value
 channel,bench_adjacent_rejection_db,63.155
 channel,bench_cancellation_db,23.136
 channel,bench_sample_cycles,90
-channel,cell_area_um2,22247.7
-channel,core_area_um2,28904.4
-channel,die_area_um2,29291.8
+channel,cell_area_um2,21650.7
+channel,core_area_um2,28911
+channel,die_area_um2,29298.5
 channel,excepted_endpoints,8
 channel,exceptions,4
-channel,hold_slack_ns,0.011693
+channel,hold_slack_ns,0.009475
 channel,period_ns,0.6896
-channel,power_mw,31.0634
-channel,setup_slack_ns,0.000812
-channel,synth_cells,77562
+channel,power_mw,30.8564
+channel,setup_slack_ns,-0.000824
+channel,synth_cells,77754
 channel,timed_endpoints,128280
-channel,wire_length_um,535313
+channel,wire_length_um,525379
 lacework,bench_adjacent_rejection_db,63.155
 lacework,bench_cancellation_db,23.136
 lacework,bench_sample_cycles,90
-lacework,cell_area_um2,7176.66
+lacework,cell_area_um2,7200.84
 lacework,core_area_um2,158608
 lacework,die_area_um2,159522
 lacework,excepted_endpoints,460
 lacework,exceptions,16
-lacework,hold_slack_ns,0.012043
+lacework,hold_slack_ns,0.011921
 lacework,max_delays_ns,13.1896
 lacework,period_ns,0.6896
-lacework,power_mw,143.112
-lacework,setup_slack_ns,0.029348
+lacework,power_mw,143.376
+lacework,setup_slack_ns,0.027628
 lacework,synth_cells,32155
 lacework,timed_endpoints,23852
-lacework,wire_length_um,380442
+lacework,wire_length_um,376272
