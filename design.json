@@ -100,7 +100,8 @@
       "+test=capture",
       "+test=ahb_errors",
       "+test=tones",
-      "+test=cubic_echo"
+      "+test=cubic_echo",
+      "+test=crossterm_large"
     ]
   },
   "spec": "doc/specification.rst",
