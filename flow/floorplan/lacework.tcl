@@ -69,9 +69,11 @@ set clock_trunk_layers M6-M7
 set clock_wire_layer M5
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-set clock_gate_strong ICGx5_ASAP7_75t_SL
+# A gated branch whose leaf buffers stand 80 um from its gate read 57 ps
+# behind an ICGx5 once routed, and 39 ps behind the double-height gate.
+set clock_gate_strong ICGx8DC_ASAP7_75t_SL
 set port_buffer BUFx4_ASAP7_75t_R   ;# between an input and its logic, where placement left none
-set clock_slew_repair 45        ;# ps on global routes, under the 50 ps limit for what detailed routing adds
+set clock_slew_repair 40        ;# ps on global routes; routed and extracted, a gated branch read 13 ps more
 set clock_max_skew 30
 set hold_margin 10
 

@@ -58,7 +58,10 @@ proc path_cells {path_end} {
   return $cells
 }
 
-set setup_margin 5    ;# ps; sign-off has read a routed partition up to 1 ps worse than this session
+# Sign-off's extraction has read an input-port path of the routed partition
+# 6.7 ps worse than this session (data path 4 ps slower, the port budget's
+# reference 2.5 ps later), so paths within 10 ps are mended.
+set setup_margin 10   ;# ps
 set hold_limit [expr {min($hold_margin, [worst_hold])}]
 set swaps 0
 set undone 0
