@@ -6,3 +6,6 @@
 # $(1) testbench top, $(2) sources and plusargs, $(3) cell libraries
 sim_activity = $(SIM) sim -nospecify --threads $(SIM_THREADS) -initreg random:1 --x-initial 0 --top $(1) \
   $(addprefix -v ,$(3)) $(2)
+
+# Settings of the router's own timer for the flat check.
+CHECK_HOOKS := tools/check_hooks.tcl
