@@ -73,13 +73,13 @@ flat_timing = env FLAT_TOP=lacework FLAT_BLOCK=channel FLAT_PARTITIONS='$(LAYOUT
   FLAT_DATA='$(layout_data), $(3) libraries' FLAT_ESTIMATED=$(layout_estimated) FLAT_TREE=$(layout_tree) \
   FLAT_CLOCK=core_clk FLAT_CLOCKS='core_clk fabric_clk' FLAT_INSERTION_PS=$(FLAT_INSERTION_PS) \
   FLAT_SKEW_PS=$(FLAT_SKEW_PS) FLAT_CLOCK_SLEW_PS=$(FLAT_CLOCK_SLEW_PS) FLAT_REPORT=$(2) \
-  NUM_CORES=$(LAYOUT_CHECK_THREADS) $(PNR) -exit flow/check/flat_timing.tcl
+  FLAT_HOOKS=$(CHECK_HOOKS) NUM_CORES=$(LAYOUT_CHECK_THREADS) $(PNR) -exit flow/check/flat_timing.tcl
 
 # Setup and the clock budgets are judged at SS_aged, hold at FF; each corner
 # has a session of its own, on the same extracted wires.
 FLAT_CORNERS := SS_aged FF
 
-flat-timing: $(LAYOUT_VIEWS) flow/check/flat_timing.tcl flat-timing-case
+flat-timing: $(LAYOUT_VIEWS) flow/check/flat_timing.tcl $(CHECK_HOOKS) flat-timing-case
 	@status=0; \
 	$(foreach corner,$(FLAT_CORNERS),\
 	  $(call flat_timing,$(VIEWS_DIR)/channel.spef,$(LAYOUT_CHECK_DIR)/flat_timing_$(corner).rpt,$(corner)) \

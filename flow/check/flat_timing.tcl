@@ -116,17 +116,43 @@ set ::clock_tree_built [env_or FLAT_TREE 0]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# DELAY MODEL
+# Each input of a gate is timed on its own, as sign-off times it. The timer's
+# setting for that comes from the hook file, which must define it.
+set hooks [env_or FLAT_HOOKS ""]
+if {$hooks ne "" && [file readable $hooks]} {
+  source $hooks
+}
+if {[info commands hook_flat_joint_inputs] eq ""} {
+  result 0 "no delay model setting in [env_or FLAT_HOOKS none]"
+  verdict
+}
+
 # SETUP AND HOLD
 # Hold is read at the slow corner too, as this session loads no other.
-foreach {check delay} {setup max hold min} {
+proc worst_path {delay} {
   set path [lindex [find_timing_paths -path_delay $delay -sort_by_slack] 0]
   if {$path eq ""} {
-    result 0 "no $check path"
+    result 0 "no $delay path"
     verdict
   }
-  result [expr {[get_property $path slack] >= 0}] [format "worst %s slack %.1f ps from %s to %s" $check \
-    [get_property $path slack] [get_full_name [get_property $path startpoint]] \
-    [get_full_name [get_property $path endpoint]]]
+  return $path
+}
+
+proc path_text {path} {
+  return [format "%.1f ps from %s to %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
+hook_flat_joint_inputs 1
+foreach delay {max min} {
+  set joint($delay) [path_text [worst_path $delay]]
+}
+hook_flat_joint_inputs 0
+foreach {check delay} {setup max hold min} {
+  set path [worst_path $delay]
+  result [expr {[get_property $path slack] >= 0}] "worst $check slack [path_text $path]"
+  puts "note  with inputs that carry one signal switching together: $joint($delay)"
 }
 
 # CLOCK NETWORK
