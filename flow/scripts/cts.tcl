@@ -115,6 +115,44 @@ foreach end [trunk_end_pins] {
   }
 }
 
+# REGISTER BRANCH DELAY
+# The tree builder balances a level's own registers against the shortest
+# clock path of a block's timing view. At the top that put the top's
+# registers some 50 ps ahead of the partitions' registers and broke the
+# flat skew budget, so each branch that leaves the trunk for them starts
+# with a short chain of buffers.
+if {[info exists register_branch_delay]} {
+  lassign $register_branch_delay delay_cell delay_count
+  set trunk [clock_trunk_nets]
+  set entries {}
+  foreach name $trunk {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set leaves 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" \
+            && [lsearch -exact $trunk [[$output getNet] getName]] >= 0} {
+          set leaves 0
+        }
+      }
+      if {$leaves} {
+        lappend entries [pin_pattern $iterm]
+      }
+    }
+  }
+  foreach pin $entries {
+    for {set stage 0} {$stage < $delay_count} {incr stage} {
+      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+        -buffer_name branch_delay -net_name branch_delay
+    }
+  }
+  puts "[llength $entries] register branches delayed by $delay_count $delay_cell"
+  detailed_placement
+}
+
 # REPAIR BEHIND THE TREE
 # The port budgets count from the tree's mean arrival, so the constraints
 # are read again once the tree and its wires stand.
