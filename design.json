@@ -100,8 +100,7 @@
       "+test=capture",
       "+test=ahb_errors",
       "+test=tones",
-      "+test=cubic_echo",
-      "+test=crossterm_large"
+      "+test=cubic_echo"
     ]
   },
   "spec": "doc/specification.rst",

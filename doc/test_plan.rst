@@ -185,15 +185,6 @@ Runs
        the depth computed from them at least 20 dB and equal to the model's
        figure (``FIGURE cancellation_db``).
      - DR-4, R2-3
-   * - ``crossterm_large``
-     - All four channels enabled, channels 0, 2 and 3 with band noise at
-       -18 dBFS and fixed echo taps, channel 1 empty with one cross-term
-       tap of 200,000 - 200,000j at a delay of 3 samples, adaptation off.
-     - ``wbo`` equal to the model and 480 captured e samples of channel 1
-       equal to the model. One LSB of channel 1's filtered cross-term moves
-       e by about 17 LSB here, so the carry-save bits of its cross-term
-       rounding show.
-     - R2-3
 
 Run time
 --------

@@ -260,8 +260,19 @@ specification.
   fabric cycles clears before release.
 - A zero error in the first period after a clear, when every history word
   is zero, so the update is zero whatever the error register holds.
-- Two rare rounding cases: a 4 LSB error ahead of the cross-term's 9-bit
-  rounding changes a sample about once in 128 unsaturated samples.
+- An inverted bit 2 of channel 1's cross-term sum vector (``stored_q`` in
+  ``xterm_channel``), a 4 LSB error ahead of the 9-bit rounding. The carry
+  vector and the rounding constants have no bits below bit 4, so no carry
+  from bits 0 to 3 reaches bit 9 or the saturation flags. eqcheck proves a
+  synthesized ``xterm_channel`` with that bit inverted equal to the
+  original, and finds bit 4 inverted not equal. A thirteenth bench run
+  written for this survivor, with channel 1's cross-term tap at large fixed
+  weights, failed in a copy of the RTL with sum bits 5, 6 or 8 or carry
+  bits 4 to 6 of channel 1's register inverted, which the twelve runs pass,
+  and passed with sum bits 0 to 4 inverted. Sign-off takes at most 12 bench
+  runs a level (its design check failed on 13), so the run was taken out
+  again. The twelve runs therefore let an inversion of those cross-term
+  bits of channel 1 pass, a weakness that stays open.
 
 At the partition the bench catches 27 of 30 and 17 of 20 (CI run on a clean
 clone of 817e437, with the proofs finished), the ``TAP_HI`` latch index

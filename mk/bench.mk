@@ -12,7 +12,7 @@ BENCH_FILES = $(call design_list,json.load(sys.stdin)["bench"]["files"])
 BENCH_RUNS = $(call design_list,arg.split("=", 1)[1] for arg in json.load(sys.stdin)["bench"]["plusargs"])
 BENCH_MODELS := $(wildcard tb/models/*.sv)
 BENCH_CASES := $(patsubst %,tests/cases/%.txt,workload core_reset fabric_reset echo_taps enable_disable \
-  tap_access overrun saturation capture ahb_errors tones cubic_echo crossterm_large)
+  tap_access overrun saturation capture ahb_errors tones cubic_echo)
 BENCH_PROGRAM := $(BENCH_DIR)/obj/Vlacework_tb
 
 .SECONDEXPANSION:

@@ -1182,7 +1182,7 @@ def crossterm_preset(empty, crossterm_tap, echo_tap, gain, source):
     return word["coef_i"], word["coef_q"]
 
 
-def configure_cubic(target, empty, crossterm_tap, echo_tap, gain, coef_i, coef_q, enable=None, adapt=True):
+def configure_cubic(target, empty, crossterm_tap, echo_tap, gain, coef_i, coef_q, enable=None):
     """Taps of the cubic_echo scene, on a model or through the bus of a case."""
     write = target.write_tap if isinstance(target, Case) else None
     lane, field = divmod(crossterm_tap - 1, SLICE)
@@ -1195,11 +1195,11 @@ def configure_cubic(target, empty, crossterm_tap, echo_tap, gain, coef_i, coef_q
     for position, (k, lane, index, word, mu) in enumerate(words):
         if write:
             write(k, lane, index, word, bound="e" if position == 0 else "i", reference=enable if position == 0 else -1)
-            target.set_ctrl(k, mu, adapt)
+            target.set_ctrl(k, mu, True)
         else:
             target.enable(k, 0)
             target.write_tap(k, lane, index, **word)
-            target.set_ctrl(k, mu=mu, adapt=adapt)
+            target.set_ctrl(k, mu=mu, adapt=True)
 
 
 def build_cubic_echo(case):
@@ -1251,48 +1251,6 @@ def build_cubic_echo(case):
     case.figures.append(("depth", rx, tx, measure, 0, 0, round(depth * 1000), 20000))
 
 
-def build_crossterm_large(case):
-    warm, measure = 128, 480
-    empty = 1
-    crossterm_tap = 3
-    case.preamble()
-    enable = case.enable_idle(0xF, settle=False)
-    echo_tap = int(case.model.latency["round_trip_samples"] + ECHO_DELAY / 4)
-    gain = 0.5 * np.exp(0.6j)
-    levels = [None if k == empty else -18.0 for k in range(CHANNELS)]
-
-    # Fixed taps. The empty channel's cross-term tap has a short delay and
-    # weights far above any converged value, so that a step of one LSB in
-    # c_f moves e by some 17 LSB from the first samples on.
-    configure_cubic(case, empty, crossterm_tap, echo_tap, gain, 200000, -200000, enable, adapt=False)
-    others = tuple(k for k in range(CHANNELS) if k != empty)
-    case.echo = scene.Echo(gain=gain, delay=ECHO_DELAY, cubic=1.1e-9, channels=(empty,), sources=others)
-    source = Source(scene.channels(4 * (warm + measure + 8), levels, width=2.5, seed=53))
-    case.resume()
-    case.traffic(source.take(4 * warm))
-    case.stop_traffic()
-    case.write(CAP_CTRL, 0x100 | empty, bound="c")
-    case.resume()
-    case.traffic(source.take(4 * (measure + 8)))
-    case.stop_traffic()
-    case.enable_idle(0x0, started=range(CHANNELS), settle=False)
-
-    y = case.model.trace(empty, "y")
-    e = case.model.trace(empty, "e")
-    rows = slice(warm, warm + measure)
-    if int(y[warm][0]) != warm:
-        raise ValueError("crossterm_large: capture does not start where planned")
-    case.fabric_clock(True)
-    for word, row in enumerate(e[rows]):
-        case.read(CAP_TX + 4 * word, sample_word(row))
-    case.fabric_clock(False)
-    estimate = (y[rows, 1:] - e[rows, 1:]).astype(float)
-    if ((e[rows, 1:] == 32767) | (e[rows, 1:] == -32768)).any():
-        raise ValueError("crossterm_large: e of the empty channel reaches its rails")
-    if np.sqrt(np.mean(estimate ** 2)) < 1000.0:
-        raise ValueError("crossterm_large: the cross-term estimate is too small")
-
-
 BUILDS = {
     "workload": build_workload,
     "core_reset": build_core_reset,
@@ -1306,7 +1264,6 @@ BUILDS = {
     "ahb_errors": build_ahb_errors,
     "tones": build_tones,
     "cubic_echo": build_cubic_echo,
-    "crossterm_large": build_crossterm_large,
 }
 
 
