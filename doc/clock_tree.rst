@@ -74,9 +74,12 @@ SS_aged without OCV, inside the 321 to 365 ps of the registers.
 
 After global routing a few branches whose routes ran longer than the tree
 builder had reckoned came near the clock slew limit. Their drivers, inferred
-gates of the ``ICGx4`` size and tree buffers, are swapped for the strongest
-gate or buffer of the tree before the repairs. Six drivers were changed in
-the partition and three at the top.
+gates and tree buffers, are swapped for the strongest gate (the double-height
+``ICGx8DC``) or buffer of the tree before the repairs. Routed and extracted,
+a branch reads up to 13 ps more than on its global route. The filter's widest
+gated branch spans 80 um of M6 to six leaf buffers, and behind an ``ICGx5``
+it read 57 ps at SS_aged, over the 50 ps limit. Behind the ``ICGx8DC`` it
+reads 39 ps, and the partition's largest clock transition is 39.6 ps.
 
 Top
 ---
@@ -87,6 +90,16 @@ session and from the SDC without its driving cells. The tree builder places
 the partitions' pins early in its tree by the clock tree delay in those views,
 so the trunk to them has few cells and the top's registers are delayed to meet
 the partitions' registers. The trunk runs up the column as planned.
+
+The builder balances the top's registers against the shortest clock path of
+the partition's view (284 ps at SS_aged), not its longest (348 ps). On the
+layouts of b873c62 that left the top's 5,410 registers 324 to 402 ps after
+the port against the partitions' 375 to 460 ps, and flat skew read 125.3 ps
+against the limit of 120. The one branch that leaves the trunk for the top's
+own registers (``clkbuf_3_0_0_core_clk``) therefore starts with two
+``BUFx12f`` cells (``register_branch_delay``), added right after the tree is
+built and ahead of the repairs. The top's registers then arrive 354 to 437 ps
+after the port, and flat skew reads 97.9 ps.
 
 .. list-table::
    :header-rows: 1
@@ -165,8 +178,8 @@ The settings are in ``flow/floorplan/LEVEL.tcl``, in the clock tree section.
      - 50 ps on clock pins
      - taken from the SDC; the builder aims at 38.5 ps on register pins
    * - slew repair after global routing
-     - 45 ps
-     - leaves 5 ps for what detailed routing adds
+     - 40 ps
+     - leaves 10 ps for what detailed routing and extraction add
    * - trunk layers
      - M5 and M6 in a partition, M6 and M7 at the top
      - the specification's trunk layers

@@ -62,7 +62,11 @@ sets the 5% derates and the uncertainties, with the clocks propagated.
 - Setup and hold. The worst setup and the worst hold slack over the whole
   design must not be negative. The log names the start and end of each worst
   path. Hold is read at ``SS_aged`` as well, since the session loads no other
-  corner.
+  corner. Each input of a gate is timed on its own, as sign-off times it. A
+  session linked from netlists would otherwise take inputs that carry one
+  signal as switching together, which adds about 5.5 ps to each full adder
+  of a carry chain. The log gives that reading as a note, and the check
+  fails if the setting is missing from its hook file.
 - Clock network. The script walks ``core_clk`` from its port through buffers,
   inverters and clock gates, into the partitions and down to every register
   and SRAM clock pin (the sinks).
@@ -153,6 +157,10 @@ the line given here, with the counts of the last run.
    * - idle power
      - the workload's dump given as the idle one
      - idle standard-cell power 100.0% of full load
+
+The flat check's delay-model guard was run once by hand with an empty hook
+file (``make flat-timing CHECK_HOOKS=/dev/null``) and failed with ``no delay
+model setting in /dev/null``. That case is not part of the make target.
 
 Last results
 ------------
@@ -378,6 +386,58 @@ The worst hold path at ``FF`` runs inside each partition's lane, from
 ``gradient_digits_im[17]`` to the scan input of ``gradient_digits_im[15]``.
 The trunks lie 99.8% on their layers at both levels, and idle standard-cell
 power is 6.86 mW against 187.61 mW at full load (3.7%, top 2.49 mW idle).
+
+On the layouts of b873c62 and 7ce7852
+-------------------------------------
+
+The partition was laid out by the flow of b873c62 (a 10 ps ECO margin and the
+``ICGx8DC`` as the strongest clock gate) and the top by the flow of 7ce7852
+(two buffers ahead of the top's register branch). The later flow changes act
+only where the top's floorplan settings ask for them, so the partition is the
+same. Every check passed, and each faulty case failed as it must.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - ``SS_aged``
+     - ``FF``
+     - limit
+   * - worst setup slack
+     - +10.2 ps
+     - +196.7 ps
+     - 0 ps
+   * - worst setup slack, inputs of a gate switching together (note)
+     - +0.5 ps
+     - +196.7 ps
+     - none
+   * - worst hold slack
+     - +32.0 ps
+     - +12.4 ps
+     - 0 ps
+   * - ``core_clk`` insertion, latest sink
+     - 463.5 ps
+     - 286.8 ps
+     - 650 ps
+   * - ``core_clk`` skew
+     - 97.9 ps
+     - 63.5 ps
+     - 120 ps
+   * - largest clock transition
+     - 41.8 ps
+     - 33.2 ps
+     - 50 ps
+
+The worst setup path is now at the top, from ``u_xterm.b_digits_q[99]`` into
+a cross-term product register. The joint-switching reading is worst on the
+partition's channel filter, from ``head[0].value_q[0]`` to ``sum_q[33]``. The
+top's 5,410 sinks arrive between 353.6 and 437.3 ps, the partitions' between
+377.9 and 463.5 ps. The trunks lie 99.4% to 99.5% on M6 and M7 at the top
+and 99.8% on M5 and M6 in the partition. SLVT is 11.3% of the partition's
+standard cells and 21.5% of the top's. Idle standard-cell power is 8.16 mW
+against 183.11 mW at full load (4.5%), the top 2.47 mW of it and each
+partition 1.42 mW.
 
 Not measured
 ------------

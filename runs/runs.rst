@@ -149,7 +149,48 @@ area is standard-cell area.
      - 
      - 0
      - 
+   * - ECO mends setup within 10 ps; ICGx8DC as the strongest clock gate, slew repair from 40 ps
+     - b873c62
+     - channel
+     - routed, ECO, GDS
+     - +6.09
+     - 0
+     - +8.83
+     - 0
+     - 0
+     - 24,593
+   * - on that partition, with two BUFx12f ahead of the top's register branch
+     - 7ce7852
+     - lacework
+     - routed, GDS
+     - +10.24
+     - 0
+     - +12.44
+     - 0
+     - 0
+     - 27,422
+   * - trials at the top, not kept: skew limit 55 and 0 ps, 5% slew margin on global routes, wires cut to 70 um, routed repair to 65 and 55 ps
+     - uncommitted
+     - lacework
+     - routed, GDS
+     - +1.09 to +22.91
+     - 0
+     - +12.23 to +12.44
+     - 0
+     - 0
+     - 
+   * - whole sign-off run of the partition (sign-off's own figures): SIGNOFF PASS
+     - ab6eeba
+     - channel
+     - sign-off
+     - +7.0
+     - 
+     - +7.9
+     - 
+     - 0
+     - 21,608
 
 Records: *First synthesis and the lane count* (``first_synthesis.rst``),
 *Partition placement timing* (``partition_placement_timing.rst``), *Routed
-partition ECO and the power run* (``routed_eco.rst``).
+partition ECO and the power run* (``routed_eco.rst``), *Partition sign-off
+and the top's clock* (``partition_signoff_top_clock.rst``).
