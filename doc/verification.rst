@@ -237,7 +237,8 @@ Mutant survivors
 Sign-off's mutant check draws 30 mutants over all modules and 20 in control
 logic at each level. At the top the bench catches 23 of the 30 (the bar is
 26) and 14 of the 20, with the runs of commit 817e437, and again with the
-mutant check on the tree of 23386e2 (the same draw and verdicts). The top's
+mutant check on the tree of 23386e2 and in the whole run of fbad4b4 (the
+same draw and verdicts). The top's
 proofs (whether a survivor changes an output at all) never finish. In the
 run of 23386e2 both were stopped by the machine's memory limit, because the
 proof's model maps the delay lines of the four partitions' channel filters
@@ -275,7 +276,7 @@ specification.
   bits of channel 1 pass, a weakness that stays open.
 
 At the partition the bench catches 27 of 30 and 17 of 20 (CI run on a clean
-clone of 817e437, with the proofs finished), the ``TAP_HI`` latch index
+clone of 817e437, with the proofs finished, and the whole run of ab6eeba), the ``TAP_HI`` latch index
 mutant now among them. The three left over all modules are the down mixer's product enable
 (a 1 LSB error on about 0.2% of strobes, mostly rounded away by the
 decimators), the tap buffer's corrected flag (only injected commits make a

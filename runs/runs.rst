@@ -189,6 +189,16 @@ area is standard-cell area.
      - 
      - 0
      - 21,608
+   * - whole sign-off run of the top (sign-off's own figures): SIGNOFF OPEN on mutants and one slew miss
+     - fbad4b4
+     - lacework
+     - sign-off
+     - +17.1
+     - 
+     - +12.5
+     - 
+     - 0
+     - 
 
 Records: *First synthesis and the lane count* (``first_synthesis.rst``),
 *Partition placement timing* (``partition_placement_timing.rst``), *Routed

@@ -4,130 +4,134 @@ Sign-off report excerpts
 Short excerpts of the sign-off command's reports, as printed. The full
 reports stay in ``build/signoff``.
 
-Partition, whole run on the layout of 1f497e0's flow
-----------------------------------------------------
+Partition, whole run of ab6eeba
+-------------------------------
+
+The layout is that of b873c62's flow. The run had the machine to itself but
+for the top's layout trials, and took 61 minutes at ``-j 4``.
 
 .. code-block:: text
 
    signoff 1.6d: channel (block, asap7)
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  placement    4 of 4 items passed, 107 s
-   PASS  size         2 of 2 items passed, 108 s
-   PASS  grid         7 of 7 items passed, 138 s
-   PASS  structure    6 of 6 items passed, 139 s
-   PASS  design       14 of 14 items passed, 153 s
-   ERROR rtl          0 of 1 items passed, 317 s
-           error run: read_slang: yosys exited with -9: no output
-   PASS  crossings    3 of 3 items passed, 536 s
-   PASS  lvs          7 of 7 items passed, 621 s
-   PASS  equiv        6 of 6 items passed, 1604 s
-   PASS  electrical   13 of 13 items passed, 2634 s
-   FAIL  parasitics   0 of 3 items passed, 2638 s
-           fail SS_aged: 102 of 146149 loaded nets have no or partial parasitics
-           (unrouted or open?): chan_id[0], chan_id[1], scan_in[0], ...
-   OPEN  slack        35 of 36 items passed, 2648 s
-           fail setup/func/SS_aged: -0.001311 ns (at least 0), reg_wdata[24] to
-           u_regs.request_wdata[24]$_DFF_P_/D; 2 of 63972 endpoints miss
-   PASS  corners      13 of 13 items passed, 2650 s
-   ERROR power        0 of 1 items passed, 4009 s
-           error run: the parasitics do not fit the layout
-           (instance chan_id\[0\]_port94792:A not found)
-   ERROR ir           0 of 1 items passed, 4009 s
-   PASS  coverage     3 of 3 items passed, 4226 s
-   PASS  exceptions   3 of 3 items passed, 5096 s
-   PASS  constrained  19 of 19 items passed, 5098 s
-   PASS  clocks       10 of 10 items passed, 5099 s
-   PASS  sdc          22 of 22 items passed, 5099 s
-   PASS  bench        15 of 15 items passed, 6206 s
-   PASS  macros       11 of 11 items passed, 6282 s
-   PASS  routing      6 of 6 items passed, 6456 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 47 s
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  structure    6 of 6 items passed, 64 s
+   PASS  grid         7 of 7 items passed, 64 s
+   PASS  design       14 of 14 items passed, 116 s
+   PASS  crossings    3 of 3 items passed, 195 s
+   PASS  lvs          7 of 7 items passed, 318 s
+   PASS  macros       11 of 11 items passed, 394 s
+   PASS  equiv        6 of 6 items passed, 542 s
+   PASS  electrical   13 of 13 items passed, 862 s
+   PASS  parasitics   3 of 3 items passed, 862 s
+   PASS  slack        36 of 36 items passed, 873 s
+   PASS  corners      13 of 13 items passed, 879 s
+   PASS  rtl          7 of 7 items passed, 1080 s
+   PASS  bench        15 of 15 items passed, 1204 s
+   PASS  routing      6 of 6 items passed, 1617 s
+   PASS  power        3 of 3 items passed, 1718 s
+   PASS  exceptions   3 of 3 items passed, 1727 s
+   PASS  clocks       10 of 10 items passed, 1729 s
+   PASS  constrained  19 of 19 items passed, 1729 s
+   PASS  sdc          22 of 22 items passed, 1729 s
+   PASS  coverage     3 of 3 items passed, 1731 s
+   PASS  ir           2 of 2 items passed, 1878 s
+   PASS  drc          3 of 3 items passed, 2890 s
+   PASS  gatesim      24 of 24 items passed, 3236 s
+   PASS  mutants      2 of 2 items passed, 3662 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   N/A   goals        no [[goal]] has a bound
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS channel: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+   figures: power_mw=30.835 period_ns=0.6896 setup_slack_ns=0.007015 hold_slack_ns=0.007851
+            ir_drop_pct=0.296 lines_percent=99.70 branches_percent=99.49 mutants_percent=90.0
+            control_mutants_percent=85.0 placed_cells=142751
 
-The rtl check's synthesis was killed by the machine's out-of-memory handler
-while other runs shared the machine. The parasitics, power and IR failures
-come from the port buffers' names, fixed at 4d850cf (*Routed partition ECO
-and the power run*).
+Top, whole run of fbad4b4
+-------------------------
 
-Partition, routed subset after the ECO stage
---------------------------------------------
+The layout is that of 7ce7852's flow, on the partition above. The two open
+checks are listed in ``signoff/pending``, whose reasons sign-off prints after
+each failing item (shortened here).
 
 .. code-block:: text
 
-   PASS  electrical   13 of 13 items passed, 1355 s
-   FAIL  slack        36 of 37 items passed, 1362 s
+   signoff 1.6d: lacework (block, asap7)
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  structure    7 of 7 items passed, 35 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    10 of 10 items passed, 91 s
+   PASS  design       14 of 14 items passed, 104 s
+   PASS  equiv        6 of 6 items passed, 139 s
+   PASS  placement    4 of 4 items passed, 219 s
+   PASS  bench        16 of 16 items passed, 275 s
+   PASS  coverage     3 of 3 items passed, 329 s
+   PASS  rtl          7 of 7 items passed, 364 s
+   PASS  grid         7 of 7 items passed, 470 s
+   PASS  parasitics   3 of 3 items passed, 477 s
+   OPEN  electrical   11 of 13 items passed, 631 s
+   PASS  constrained  19 of 19 items passed, 716 s
+   PASS  slack        42 of 42 items passed, 716 s
+   PASS  clocks       16 of 16 items passed, 716 s
+   PASS  sdc          23 of 23 items passed, 716 s
+   PASS  exceptions   3 of 3 items passed, 716 s
+   PASS  power        4 of 4 items passed, 719 s
+   PASS  corners      13 of 13 items passed, 719 s
+   PASS  routing      6 of 6 items passed, 721 s
+   PASS  gatesim      24 of 24 items passed, 728 s
+   PASS  macros       11 of 11 items passed, 730 s
+   PASS  ir           2 of 2 items passed, 903 s
+   PASS  lvs          7 of 7 items passed, 1109 s
+   OPEN  mutants      1 of 2 items passed, 1479 s
+   PASS  drc          3 of 3 items passed, 2970 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN lacework (not signed off): 27 passed; open: mutants, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+   figures: power_mw=143.10 ir_drop_pct=1.115 setup_slack_ns=0.017108 hold_slack_ns=0.012467
+            lines_percent=98.89 branches_percent=99.02 mutants_percent=76.7
+            control_mutants_percent=70.0 placed_cells=55712 all_levels_cells=341961
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 631 s
+           fail slew/func/SS_aged: 2 pins over; worst load_slew29428/A 0.08063 ns (at most 0.08),
+           u_channel3/reg_rdata[19] 0.08054 ns (at most 0.08) [open: ...]
+           fail slew/shift/SS_aged: 2 pins over; ... [open: the same net as slew/func/SS_aged, ...]
+   OPEN  mutants      1 of 2 items passed, 1479 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent) [open: ...]
+           note: survivors were not tried for differences that no output uses: the design is too large
+           note: survivor 25 (all): rtl/top/xterm_channel.sv:140:
+           u_xterm.u_channel1.g_vector[1].g_bit[2].g_flop.stored_q inverted
+
+A first top run on 64f84b7 stopped on its design check, because the bench
+then held a thirteenth run:
+
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 92 s
+           fail bench/runs: 13 runs (at most 12)
+
+Partition, routed subset before the ECO margin
+----------------------------------------------
+
+On the layout of the 5 ps ECO margin (2364649's flow) the partition's setup
+missed by 0.8 ps. With the 10 ps margin alone (before the clock-gate change)
+the same subset read:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 447 s
+   FAIL  slack        36 of 37 items passed, 448 s
            fail pending/setup/func/SS_aged: nothing fails under the pending row
            channel:slack:setup/func/SS_aged: remove the row
-   PASS  clocks       10 of 10 items passed, 3955 s
-   figures: period_ns=0.6896 setup_slack_ns=0.000812 hold_slack_ns=0.00869
-
-The only failure was the pending row, which has been removed.
-
-Partition, parasitics, power and IR on the layout of 4d850cf
-------------------------------------------------------------
-
-.. code-block:: text
-
-   PASS  parasitics   3 of 3 items passed, 2547 s
-   PASS  power        3 of 3 items passed, 2974 s
-           note: activity comes from a run without cell delays, so glitch power is left out
-   PASS  ir           2 of 2 items passed, 3231 s
-           note: static, with ideal supplies: VDD over its 43 pin shapes on M7; VSS over its 44 pin shapes on M7
-   figures: power_mw=35.092 ir_drop_pct=0.339 ir_drop_mv=2.37
-
-Top, whole run on the layout of 4d850cf, in two parts
------------------------------------------------------
-
-The first part was stopped by the machine's out-of-memory handler after
-its timing checks; the second ran the rest but the mutant check, which CI
-runs, and was stopped during DRC.
-
-.. code-block:: text
-
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 53 s
-   PASS  structure    7 of 7 items passed, 65 s
-   PASS  design       14 of 14 items passed, 126 s
-   PASS  equiv        6 of 6 items passed, 172 s
-   PASS  crossings    10 of 10 items passed, 318 s
-   PASS  grid         7 of 7 items passed, 1474 s
-   PASS  parasitics   3 of 3 items passed, 1474 s
-   PASS  electrical   13 of 13 items passed, 1478 s
-   PASS  slack        42 of 42 items passed, 1484 s
-   PASS  placement    4 of 4 items passed, 1488 s
-   PASS  corners      13 of 13 items passed, 1498 s
-
-   PASS  coverage     3 of 3 items passed, 1980 s
-   PASS  bench        16 of 16 items passed, 1992 s
-   PASS  lvs          7 of 7 items passed, 2317 s
-   FAIL  power        3 of 4 items passed, 2421 s
-           fail period/fabric_clk: the workload test=workload runs fabric_clk at 1.2 ns,
-           and the mode func signs it off at 2.5 ns
-   ERROR ir           0 of 1 items passed, 2421 s
-   PASS  clocks       16 of 16 items passed, 2453 s
-   PASS  constrained  19 of 19 items passed, 2453 s
-   PASS  exceptions   3 of 3 items passed, 2453 s
-   PASS  sdc          23 of 23 items passed, 2454 s
-   PASS  routing      6 of 6 items passed, 2610 s
-   PASS  macros       11 of 11 items passed, 2625 s
-   FAIL  gatesim      0 of 24 items passed, 3230 s
-           fail synth/test=workload: fails from seed1: %Error: fir_folded.sv:465: Assertion
-           failed in lacework_tb.dut.u_u_channel0.u_down.u_hb_dec2.input_while_idle
-
-Top, power and IR with the workload's fabric clock at 2.5 ns
-------------------------------------------------------------
-
-.. code-block:: text
-
-   PASS  power        4 of 4 items passed, 394 s
-   PASS  ir           2 of 2 items passed, 822 s
-           note: static, with ideal supplies: VDD at the 273 points of power.sources;
-           VSS at the 273 points of power.sources
-   figures: power_mw=159.11 macro_power_mw=145.658 ir_drop_pct=1.206 ir_drop_mv=8.442
-
-Mutants, CI run on a clean clone of 817e437
--------------------------------------------
-
-.. code-block:: text
-
-   channel   PASS  mutants      2 of 2 items passed, 1233 s
-   lacework  OPEN  mutants      1 of 2 items passed, 860 s
-           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   figures: period_ns=0.6896 setup_slack_ns=0.002086 hold_slack_ns=0.009462
