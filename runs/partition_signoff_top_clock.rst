@@ -110,6 +110,17 @@ wire to the first buffer, which cannot stand nearer to the pin. The cure is
 an output buffer in the partition, which means a new partition layout and a
 new whole run. Until then the miss stands in ``signoff/pending``.
 
+A trial in a separate checkout drove the partition's outputs for 10 fF
+(``set_load 10`` in its constraints, ``load_ff = 10`` in its sign-off
+configuration). The partition kept +7.1 ps of setup and passed the
+electrical check at sign-off. The top rebuilt on its views did not: sign-off
+read -13.0 ps inside the cross-term generator, -36.2 ps on 8 of the 68
+``wbo`` output paths, and up to 97.8 ps of slew on three pins of repair
+buffers. Its new tree clocked the combiner's output registers 60 ps after
+the tree's mean arrival (the flow's reading, -54.4 ps on ``wbo_i[13]``). The
+trial was not kept. The top's tree and its output paths need work before
+the partition's drive can change.
+
 Figures
 -------
 

@@ -199,6 +199,16 @@ area is standard-cell area.
      - 
      - 0
      - 
+   * - trial, not kept: partition outputs driven for 10 fF, and the top on its views
+     - uncommitted
+     - both
+     - routed, GDS
+     - channel +10.21, top -54.38
+     - 
+     - channel +10.04, top +9.29
+     - 0
+     - not read
+     - 
 
 Records: *First synthesis and the lane count* (``first_synthesis.rst``),
 *Partition placement timing* (``partition_placement_timing.rst``), *Routed
