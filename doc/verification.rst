@@ -264,9 +264,9 @@ specification.
 - An inverted bit 2 of channel 1's cross-term sum vector (``stored_q`` in
   ``xterm_channel``), a 4 LSB error ahead of the 9-bit rounding. The carry
   vector and the rounding constants have no bits below bit 4, so no carry
-  from bits 0 to 3 reaches bit 9 or the saturation flags. eqcheck proves a
-  synthesized ``xterm_channel`` with that bit inverted equal to the
-  original, and finds bit 4 inverted not equal. A thirteenth bench run
+  from bits 0 to 3 reaches bit 9 or the saturation flags. The equivalence
+  checker proves a synthesized ``xterm_channel`` with that bit inverted
+  equal to the original, and finds bit 4 inverted not equal. A thirteenth bench run
   written for this survivor, with channel 1's cross-term tap at large fixed
   weights, failed in a copy of the RTL with sum bits 5, 6 or 8 or carry
   bits 4 to 6 of channel 1's register inverted, which the twelve runs pass,
