@@ -39,3 +39,8 @@ top_supply_layer = "M7"
 [power]
 macro_mw.fakeram_256x128 = 2.6
 macro_mw.fakeregfile_64x64 = 1.2
+
+# Outline frozen at RTL freeze: the die that 63% starting utilization gives
+[[goal]]
+figure = "die_area_um2"
+max = 29300

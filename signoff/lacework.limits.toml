@@ -70,3 +70,8 @@ macro_mw.fakeram7_2048x39 = 2.5
 [[goal]]
 figure = "bench_sample_cycles"
 max = 90
+
+# Outline frozen at RTL freeze: the 2:1 die around four partitions and the centre column
+[[goal]]
+figure = "die_area_um2"
+max = 159530
