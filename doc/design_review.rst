@@ -221,9 +221,13 @@ Bench runs are named by their test (``+test=NAME``). Model checks run with
        there would be used at the next period and written back with fresh
        check bits, and no count would show it.
      - medium
-     - Open. The fix is for the RTL, which can reload taps 0 to 4 from the
-       tap memory during the clear or keep check bits with the buffered
-       words.
+     - Fixed. While no period runs, the schedule reads one of taps 0 to 4
+       from the tap memory every 16 cycles and decodes it into its buffer
+       entry, so each entry is renewed from its checked word every 80 idle
+       cycles, and during the clear after an enable. The reads take cycles
+       that cannot hold a tick and stop while a firmware request is up. An
+       upset buffered word is overwritten with the stored word before the
+       next period uses it.
      - none
    * - R3-3
      - A commit in a slot to taps 0 to 4 comes after the buffer was loaded

@@ -313,7 +313,12 @@ reset only; disable and enable keep them.
 
 Each period every tap is read, decoded and written back. A single-bit error
 is corrected in that write and counted. An inactive tap adds nothing to the
-estimate and is written back unchanged.
+estimate and is written back unchanged. The lanes keep taps 0 to 4 decoded
+in a buffer for the start of the next period. While no period runs, one of
+these five is read again from the tap memory every 16 core cycles and
+reloaded into the buffer, so an upset of the buffer is overwritten with
+the stored word within 80 cycles of idle input. These reads take no slot
+and never delay a tap access.
 
 Resets
 ------

@@ -531,11 +531,21 @@ after the buffer was last loaded, reach the next period.
 The stored words of taps 0 to 4 are read again at k = 60 to 64 and decoded
 into the buffer, so they are checked and corrected each period like the
 other taps. A correction or an uncorrectable word found there is counted in
-the next period, when the buffered tap is used and written back. The buffer
-itself has no check bits. It holds its words unchanged while the input is
-idle or the channel is disabled, and an upset in it would be used and
-written back with fresh check bits without being counted. This is open in
-*Lacework-ICS design review*.
+the next period, when the buffered tap is used and written back.
+
+The buffer itself has no check bits, and between periods it would hold its
+words for as long as the input stays idle. While no period is in progress
+the schedule therefore reads one of taps 0 to 4 from the tap memory every
+16 cycles and decodes it into its entry through the same path as the
+reload at k = 60 to 64, so every entry is renewed from its checked word
+every 80 idle cycles. Such a read is issued like an idle firmware read,
+never in a cycle that may hold a tick, and only while no firmware request
+is up. A request that comes up while a read is on its way cancels the
+reload, so that a stale word can never land after a commit. A tick that
+follows the read starts its own reads a cycle later, and the reload lands
+by k = 4 in its own entry, with the same word that the period takes. A
+disabled channel's clock is stopped, and its buffer is renewed by the same
+reads during the clear that follows the enable.
 
 Firmware slots
 ~~~~~~~~~~~~~~

@@ -61,6 +61,9 @@ module canceller #(
   logic [7:0] clear_address;
   logic init_write;
   logic [5:0] init_address;
+  logic refresh_read;
+  logic [2:0] refresh_tap;
+  logic [4:0] refresh_load;
 
   canceller_schedule #(
     .LANES(LANES)
@@ -69,6 +72,7 @@ module canceller #(
     .rst_n(rst_n),
     .clear(clear),
     .y_valid(y_valid),
+    .hold(fw_valid),
     .tick(tick),
     .overrun(overrun),
     .init_done(init_done),
@@ -89,7 +93,10 @@ module canceller #(
     .prefetch_load(prefetch_load),
     .accumulate_start(accumulate_start),
     .update_prep(update_prep),
-    .update_address(update_address)
+    .update_address(update_address),
+    .refresh_read(refresh_read),
+    .refresh_tap(refresh_tap),
+    .refresh_load(refresh_load)
   );
 
   // PERIOD CONSTANTS
@@ -231,6 +238,9 @@ module canceller #(
       .init_address(init_address),
       .loop_write(loop_write),
       .loop_word(loop_word),
+      .refresh_read(refresh_read),
+      .refresh_tap(refresh_tap),
+      .refresh_load(refresh_load),
       .fw_read(lane_read[l]),
       .fw_write(lane_write[l]),
       .fw_tap(fw_request_tap),

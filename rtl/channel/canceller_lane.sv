@@ -37,6 +37,9 @@ module canceller_lane #(
   input  logic [5:0] init_address,
   input  logic loop_write,
   input  logic [95:0] loop_word,
+  input  logic refresh_read,
+  input  logic [2:0] refresh_tap,
+  input  logic [4:0] refresh_load,
 
   // FIRMWARE
   input  logic fw_read,
@@ -92,13 +95,13 @@ module canceller_lane #(
       tap_read_enable <= 1'b0;
       tap_write_enable <= 1'b0;
     end else begin
-      tap_read_enable <= tick || read_prep || fw_read;
+      tap_read_enable <= tick || read_prep || fw_read || refresh_read;
       tap_write_enable <= tap_write_next;
     end
   end
 
   always_ff @(posedge clk) begin
-    tap_read_addr <= fw_read ? fw_tap : tap_read_address;
+    tap_read_addr <= fw_read ? fw_tap : (refresh_read ? 6'(refresh_tap) : tap_read_address);
     if (tap_write_next) begin
       if (init_write) begin
         tap_write_addr <= init_address;
@@ -185,7 +188,9 @@ module canceller_lane #(
   // Taps 0 to 4 are held decoded, so that the first history reads can follow
   // the tick at once. Every write of these taps also lands here in the cycle
   // the write is registered, which keeps the copy exact when firmware writes
-  // just ahead of a tick.
+  // just ahead of a tick. With no period running
+  // the schedule's rereads reload the entries one by one from the tap
+  // memory, each one every 80 cycles, so that an upset here is overwritten.
   logic [53:0] buffer_data [BUFFERED];
   logic buffer_corrected [BUFFERED];
   logic buffer_uncorrectable [BUFFERED];
@@ -204,7 +209,7 @@ module canceller_lane #(
         buffer_data[j] <= update_data;
         buffer_corrected[j] <= 1'b0;
         buffer_uncorrectable[j] <= 1'b0;
-      end else if (prefetch_load && buffer_index == 3'(j)) begin
+      end else if ((prefetch_load && buffer_index == 3'(j)) || refresh_load[j]) begin
         buffer_data[j] <= decode_data;
         buffer_corrected[j] <= decode_corrected;
         buffer_uncorrectable[j] <= decode_uncorrectable;

@@ -6,6 +6,7 @@ module canceller_schedule #(
   input  logic rst_n,
   input  logic clear,
   input  logic y_valid,
+  input  logic hold,                   // a firmware request is up
   output logic tick,                   // accepted tick, this cycle
   output logic overrun,
   output logic init_done,
@@ -27,7 +28,10 @@ module canceller_schedule #(
   output logic [LANES-1:0] prefetch_load,      // taps 0 to 4 in turn, at buffer_index
   output logic [LANES-1:0] accumulate_start,
   output logic [LANES-1:0] update_prep,
-  output logic [LANES*6-1:0] update_address
+  output logic [LANES*6-1:0] update_address,
+  output logic refresh_read,           // idle reread of a buffered tap, in the next cycle
+  output logic [2:0] refresh_tap,
+  output logic [4:0] refresh_load      // its decoded word into buffer entry j
 );
 
   localparam int PERIOD = 90;
@@ -118,6 +122,43 @@ module canceller_schedule #(
   end
 
   assign window = init_done && !clear && (slot_open || (!busy && !y_valid));
+
+  // IDLE REFRESH
+  // Taps 0 to 4 are reloaded at k = 60 to 64 of every period, but with no
+  // period in progress the buffer would hold its words for as long as the
+  // input stays idle, and it has no check bits. So with no period running
+  // one of them is read again every 16 cycles and decoded into its entry,
+  // from the tap memory, which has. A reread is issued like a firmware read,
+  // never in a cycle that may hold a tick, and not while a firmware request
+  // is up. A request that comes up while a reread is on its way drops the
+  // reload, so that no reload lands after a commit. A tick may follow the
+  // reread: its own reads start a cycle later, and the reload lands by
+  // k = 4, in its own entry, with the word that the period takes.
+  logic [3:0] refresh_wait;
+  logic refresh_due;
+  logic [3:0] refresh_pipe;            // bit s: a reread's memory read was s cycles ago
+
+  assign refresh_read = refresh_due && !busy && !y_valid && !hold;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      refresh_wait <= 4'd0;
+      refresh_due <= 1'b0;
+      refresh_tap <= 3'd0;
+      refresh_pipe <= '0;
+      refresh_load <= '0;
+    end else begin
+      refresh_wait <= refresh_wait + 4'd1;
+      refresh_due <= init_done && (refresh_wait == 4'd15);
+      refresh_pipe <= {refresh_pipe[2:0] & {3{!hold}}, refresh_read};
+      for (int j = 0; j < 5; j++) begin
+        refresh_load[j] <= refresh_pipe[3] && !hold && (refresh_tap == 3'(j));
+      end
+      if (refresh_pipe[3] && !hold) begin
+        refresh_tap <= (refresh_tap == 3'd4) ? 3'd0 : refresh_tap + 3'd1;
+      end
+    end
+  end
 
   // HISTORY CLEAR
   logic [7:0] clear_count;
