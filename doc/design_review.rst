@@ -275,7 +275,11 @@ Bench runs are named by their test (``+test=NAME``). Model checks run with
        the word. Uncorrectable tap reads, the tap-error interrupt and
        ``TAP_ECC`` [31:16] are therefore not tested.
      - medium
-     - Open. This is a gap in verification, not a design change.
+     - Fixed. ``TAP_INJECT`` [13:8] names a second code bit and [14] flips
+       it in the armed commit as well, so a commit can store a word with two
+       inverted bits, which decodes as uncorrectable. A commit to taps 0 to
+       4 puts the decoder's result (inactive, zero, uncorrectable) into the
+       buffer, so every tap takes the same path.
      - none
    * - R3-9
      - With full 7.77 MHz channels and a plain cubic amplifier, the

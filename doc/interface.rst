@@ -252,9 +252,13 @@ Word address ``a`` within a channel's window:
    * - 0x403
      - ``TAP_INJECT``
      - RW
-     - [5:0] code bit (0 to 63), [6] arm. The next tap commit stores its word
-       with this bit inverted, and clears [6]. Bits 61 to 63 lie outside the
-       code, so an injection there changes nothing.
+     - [5:0] code bit A (0 to 63), [6] arm, [13:8] code bit B (0 to 63),
+       [14] flip B. The next tap commit stores its word with bit A inverted,
+       and with bit B as well if [14] is set. The commit clears [6], [13:8]
+       and [14]. A write with [6] = 0 clears [13:8] and [14], so they read 0
+       unless armed. Bits 61 to 63 lie outside the code, so an injection
+       there changes nothing, and B equal to A inverts that bit once. Two
+       different bits of the code make an uncorrectable word. Reset 0.
 
 Lane addresses with ``L`` of ``LANES`` or more (lanes 2 to 7 at ``LANES`` =
 2), and control addresses other than those listed, end with ERROR.
@@ -319,6 +323,14 @@ these five is read again from the tap memory every 16 core cycles and
 reloaded into the buffer, so an upset of the buffer is overwritten with
 the stored word within 80 cycles of idle input. These reads take no slot
 and never delay a tap access.
+
+A commit with two inverted bits (``TAP_INJECT`` [14]) behaves as a stored
+double-bit error. A read of the tap ends with ERROR. The first period after
+the commit counts the word in ``TAP_ECC`` [31:16], pulses the channel's
+tap-error interrupt (``IRQ_PENDING`` [4 + k]) and rewrites the word as
+inactive and zero, which later reads return with OKAY. A commit with one
+inverted bit is counted in ``TAP_ECC`` [15:0] by that period, and reads
+return the corrected word.
 
 Resets
 ------

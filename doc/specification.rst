@@ -547,6 +547,11 @@ by k = 4 in its own entry, with the same word that the period takes. A
 disabled channel's clock is stopped, and its buffer is renewed by the same
 reads during the clear that follows the enable.
 
+A commit with two inverted bits (see *Lacework-ICS interface*, section
+Channel registers) is forwarded into the buffer as the decoder would return
+it: inactive, zero and marked uncorrectable. Taps 0 to 4 then behave like
+the other taps, and the next period counts the word and rewrites it.
+
 Firmware slots
 ~~~~~~~~~~~~~~
 

@@ -29,6 +29,8 @@ module canceller #(
   input  logic [53:0] fw_wdata,
   input  logic fw_inject,
   input  logic [5:0] fw_inject_bit,
+  input  logic fw_inject_second,
+  input  logic [5:0] fw_inject_second_bit,
   output logic fw_ready,
   output logic fw_error,
   output logic [53:0] fw_rdata,
@@ -202,6 +204,7 @@ module canceller #(
   logic [63:0] fw_code;
   logic [53:0] fw_data;
   logic fw_corrected;
+  logic fw_uncorrectable;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     canceller_lane #(
@@ -248,6 +251,7 @@ module canceller #(
       .fw_code(fw_code),
       .fw_data(fw_data),
       .fw_corrected(fw_corrected),
+      .fw_uncorrectable(fw_uncorrectable),
       .cascade_in((l == 0) ? 96'd0 : evicted[(l - 1) * 96 +: 96]),
       .cascade_out(evicted[l * 96 +: 96]),
       .accumulator_re(accumulators_re[l * ACC_W +: ACC_W]),
@@ -342,6 +346,8 @@ module canceller #(
     .fw_wdata(fw_wdata),
     .fw_inject(fw_inject),
     .fw_inject_bit(fw_inject_bit),
+    .fw_inject_second(fw_inject_second),
+    .fw_inject_second_bit(fw_inject_second_bit),
     .tap_words(tap_words),
     .lane_read(lane_read),
     .lane_write(lane_write),
@@ -350,6 +356,7 @@ module canceller #(
     .code(fw_code),
     .data(fw_data),
     .stored_corrected(fw_corrected),
+    .stored_uncorrectable(fw_uncorrectable),
     .fw_ready(fw_ready),
     .fw_error(fw_error),
     .fw_rdata(fw_rdata)

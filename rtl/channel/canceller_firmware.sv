@@ -12,6 +12,8 @@ module canceller_firmware #(
   input  logic [53:0] fw_wdata,
   input  logic fw_inject,
   input  logic [5:0] fw_inject_bit,
+  input  logic fw_inject_second,
+  input  logic [5:0] fw_inject_second_bit,
   input  logic [LANES*61-1:0] tap_words,
   output logic [LANES-1:0] lane_read,
   output logic [LANES-1:0] lane_write,
@@ -20,6 +22,7 @@ module canceller_firmware #(
   output logic [63:0] code,
   output logic [53:0] data,
   output logic stored_corrected,     // the word written decodes as corrected
+  output logic stored_uncorrectable, // the word written decodes as uncorrectable
   output logic fw_ready,
   output logic fw_error,
   output logic [53:0] fw_rdata
@@ -33,6 +36,8 @@ module canceller_firmware #(
   logic [2:0] request_lane;
   logic request_inject;
   logic [5:0] request_inject_bit;
+  logic request_inject_second;
+  logic [5:0] request_inject_second_bit;
   logic [LANES-1:0] lane_selected;
   logic [60:0] encoded;
   logic [60:0] read_word;
@@ -49,6 +54,9 @@ module canceller_firmware #(
     data <= fw_wdata;
     request_inject <= fw_inject && (fw_inject_bit < 6'd61);
     request_inject_bit <= fw_inject_bit;
+    request_inject_second <= fw_inject && fw_inject_second && (fw_inject_second_bit < 6'd61)
+                             && (fw_inject_second_bit != fw_inject_bit);
+    request_inject_second_bit <= fw_inject_second_bit;
     for (int l = 0; l < LANES; l++) begin
       lane_selected[l] <= (request_lane == 3'(l));
     end
@@ -63,10 +71,14 @@ module canceller_firmware #(
   );
 
   // Bits 63 to 61 lie outside the code and are always written as zero, so
-  // an injection there changes nothing.
+  // an injection there changes nothing. A second bit equal to the first is
+  // flipped once. Two different bits make a word that decodes as
+  // uncorrectable, whichever they are.
   always_ff @(posedge clk) begin
-    code <= {3'b000, encoded ^ (request_inject ? (61'd1 << request_inject_bit) : 61'd0)};
-    stored_corrected <= request_inject;
+    code <= {3'b000, encoded ^ (request_inject ? (61'd1 << request_inject_bit) : 61'd0)
+                             ^ (request_inject_second ? (61'd1 << request_inject_second_bit) : 61'd0)};
+    stored_corrected <= request_inject ^ request_inject_second;
+    stored_uncorrectable <= request_inject && request_inject_second;
   end
 
   // GRANT

@@ -49,6 +49,7 @@ module canceller_lane #(
   input  logic [63:0] fw_code,
   input  logic [53:0] fw_data,
   input  logic fw_corrected,
+  input  logic fw_uncorrectable,
 
   // CASCADE
   input  logic [95:0] cascade_in,
@@ -188,7 +189,8 @@ module canceller_lane #(
   // Taps 0 to 4 are held decoded, so that the first history reads can follow
   // the tick at once. Every write of these taps also lands here in the cycle
   // the write is registered, which keeps the copy exact when firmware writes
-  // just ahead of a tick. With no period running
+  // just ahead of a tick. A commit with two flipped bits lands as the decoder
+  // would give it: inactive, zero and uncorrectable. With no period running
   // the schedule's rereads reload the entries one by one from the tap
   // memory, each one every 80 cycles, so that an upset here is overwritten.
   logic [53:0] buffer_data [BUFFERED];
@@ -202,9 +204,9 @@ module canceller_lane #(
         buffer_corrected[j] <= 1'b0;
         buffer_uncorrectable[j] <= 1'b0;
       end else if (fw_write && fw_buffered[j]) begin
-        buffer_data[j] <= fw_data;
+        buffer_data[j] <= fw_uncorrectable ? '0 : fw_data;
         buffer_corrected[j] <= fw_corrected;
-        buffer_uncorrectable[j] <= 1'b0;
+        buffer_uncorrectable[j] <= fw_uncorrectable;
       end else if (update_prep && update_address == 6'(j)) begin
         buffer_data[j] <= update_data;
         buffer_corrected[j] <= 1'b0;

@@ -86,6 +86,8 @@ module channel (
   logic [53:0] fw_wdata;
   logic fw_inject;
   logic [5:0] fw_inject_bit;
+  logic fw_inject_second;
+  logic [5:0] fw_inject_second_bit;
   logic fw_ready;
   logic fw_error;
   logic [53:0] fw_rdata;
@@ -117,6 +119,8 @@ module channel (
     .fw_wdata(fw_wdata),
     .fw_inject(fw_inject),
     .fw_inject_bit(fw_inject_bit),
+    .fw_inject_second(fw_inject_second),
+    .fw_inject_second_bit(fw_inject_second_bit),
     .fw_ready(fw_ready),
     .fw_error(fw_error),
     .fw_rdata(fw_rdata),
@@ -244,6 +248,8 @@ module channel (
     .fw_wdata(fw_wdata),
     .fw_inject(fw_inject),
     .fw_inject_bit(fw_inject_bit),
+    .fw_inject_second(fw_inject_second),
+    .fw_inject_second_bit(fw_inject_second_bit),
     .fw_ready(fw_ready),
     .fw_error(fw_error),
     .fw_rdata(fw_rdata),

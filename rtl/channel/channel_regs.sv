@@ -23,6 +23,8 @@ module channel_regs #(
   output logic [53:0] fw_wdata,
   output logic fw_inject,
   output logic [5:0] fw_inject_bit,
+  output logic fw_inject_second,
+  output logic [5:0] fw_inject_second_bit,
   input  logic fw_ready,
   input  logic fw_error,
   input  logic [53:0] fw_rdata,
@@ -113,6 +115,8 @@ module channel_regs #(
   logic [15:0] uncorrectable;
   logic [5:0] inject_bit;
   logic inject_arm;
+  logic [5:0] inject_second_bit;
+  logic inject_second;
 
   always_comb begin
     control_error = 1'b0;
@@ -120,7 +124,7 @@ module channel_regs #(
     if (is_ctrl) control_data = {23'd0, adapt, 3'd0, mu};
     else if (is_drops) control_data = {16'd0, drops};
     else if (is_tap_ecc) control_data = {uncorrectable, corrected};
-    else if (is_tap_inject) control_data = {25'd0, inject_arm, inject_bit};
+    else if (is_tap_inject) control_data = {17'd0, inject_second, inject_second_bit, 1'b0, inject_arm, inject_bit};
     else control_error = 1'b1;
   end
 
@@ -197,6 +201,8 @@ module channel_regs #(
   assign fw_wdata = {staging, request_wdata[21:0]};
   assign fw_inject = inject_arm;
   assign fw_inject_bit = inject_bit;
+  assign fw_inject_second = inject_second;
+  assign fw_inject_second_bit = inject_second_bit;
 
   // TAP STAGING AND READ LATCH
   always_ff @(posedge clk) begin
@@ -238,15 +244,23 @@ module channel_regs #(
     end
   end
 
+  // The second bit belongs to one armed commit: it is taken only from a
+  // write that arms, and the commit clears it with the arm.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       inject_bit <= '0;
       inject_arm <= 1'b0;
+      inject_second_bit <= '0;
+      inject_second <= 1'b0;
     end else if (write_control && is_tap_inject) begin
       inject_bit <= request_wdata[5:0];
       inject_arm <= request_wdata[6];
+      inject_second_bit <= request_wdata[6] ? request_wdata[13:8] : 6'd0;
+      inject_second <= request_wdata[6] && request_wdata[14];
     end else if (firmware_done && request_write) begin
       inject_arm <= 1'b0;
+      inject_second_bit <= 6'd0;
+      inject_second <= 1'b0;
     end
   end
 
