@@ -209,6 +209,16 @@ area is standard-cell area.
      - 0
      - not read
      - 
+   * - taps 0 to 4 reloaded while idle (R3-2), second bit in TAP_INJECT (R3-8); 78,263 cells against 77,758 at 9f7c2ea
+     - 913d9de
+     - channel
+     - synthesis
+     - -131.1 (estimate before repair; -51.0 at 9f7c2ea, both in the downconverter's multipliers)
+     - 
+     - 
+     - 
+     - 
+     - 18,202 (18,147 at 9f7c2ea)
 
 Records: *First synthesis and the lane count* (``first_synthesis.rst``),
 *Partition placement timing* (``partition_placement_timing.rst``), *Routed
