@@ -241,9 +241,15 @@ Bench runs are named by their test (``+test=NAME``). Model checks run with
        specification's 320,000 placed instances. The converters' area, some
        73,000 cells a partition, drives the count far more than the lanes.
      - medium
-     - Open. The count cannot be met with the present converters, and the
-       span shortfall stays with R2-4.
-     - *First synthesis and the lane count*
+     - Settled in the specification for the size, open for the span. The
+       plan's 72,000 placed instances a partition cannot hold, since the
+       two converters alone synthesize to 48,860 cells. The specification
+       now derives the size per unit from the synthesized netlists and the
+       growth in layout: 626,716 placed instances and 18 SRAMs at
+       ``LANES`` = 2, beside the original 320,000 and 34. The span
+       shortfall stays with R2-4.
+     - *First synthesis and the lane count*, section Growth in layout
+       (``make cell-count``)
    * - R3-5
      - A ``TAP_HI`` read of the latched tap returns the latch even after a
        commit to that tap.

@@ -928,9 +928,10 @@ Sizing
 ``LANES`` sets the size and may be set from 2 to 5. Each lane adds 256
 samples (16 us) of span at the canceller and two SRAMs to each partition.
 The plan took 4 lanes, from estimates of 72,000 placed instances per
-partition and 32,000 of the top's own, and the first synthesis was to set
-the value that brings the placed instance count nearest 320,000. It came
-out as follows (*First synthesis and the lane count*):
+partition and 32,000 of the top's own, which made about 320,000 placed
+instances and 34 SRAMs. The first synthesis was to set the lane count that
+brings the placed count nearest 320,000, and it came out as follows
+(*First synthesis and the lane count*):
 
 .. list-table::
    :header-rows: 1
@@ -952,19 +953,110 @@ out as follows (*First synthesis and the lane count*):
      - any
      - 31,714
 
-A lane costs about 11,400 cells, and about 73,000 cells of a partition do
-not depend on the lane count, some 30,000 of them in the two folded channel
-filters. Placement of a four-lane partition grew its 104,988 cells to
-192,825 instances, mostly buffers. No lane count therefore comes near
-320,000 placed instances, and two lanes come nearest, so ``LANES`` is 2.
-One lane lies below the accepted range, and its 256-sample slice would sit
-almost wholly inside the converters' round trip. The instance count is open in
-*Lacework-ICS design review*.
+No lane count comes near 320,000 placed instances, and two lanes come
+nearest, so ``LANES`` is 2. One lane lies below the accepted range, and its
+256-sample slice would sit almost wholly inside the converters' round trip.
 
-At ``LANES`` = 2 the block has 18 SRAMs: two history SRAMs and two tap
-memories in each partition, and the two capture SRAMs at the top. A
-partition of 84,787 cells stays within what sign-off can take at one
-level, about 110,000 synthesized cells.
+Planned size
+~~~~~~~~~~~~
+
+The plan's figure cannot hold with these converters. The downconverter and
+the upconverter alone synthesize to 48,860 cells, and a partition's cells
+grow by a factor of 1.84 from synthesis to placement, so the converters
+take about 89,700 placed instances, more than the 72,000 planned for the
+whole partition with its four lanes. Most of it is the two channel filters
+(29,473 cells, 17,796 of them flops), whose 243 taps the 60 dB rejection of
+full-width channels calls for (*Lacework-ICS design review*, DR-10). Their
+242-entry delay lines of 18-bit samples hold 8,712 flops for each filter
+even folded onto one multiplier per rail.
+
+The corrected size is therefore derived per unit from the synthesized
+netlists and the growth that layout adds at each level. The figures are
+those of the reference build of commit 9f7c2ea (``make synth`` and the
+layout flow through its final stage), counted with ``make cell-count``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - unit
+     - synthesized cells
+     - flops
+     - SRAMs
+   * - downconverter (``u_down``)
+     - 24,859
+     - 11,725
+     - 0
+   * - upconverter (``u_up``)
+     - 24,001
+     - 10,987
+     - 0
+   * - canceller lane 0 (``g_lane[0]``)
+     - 10,809
+     - 2,605
+     - 2
+   * - canceller lane 1 (``g_lane[1]``)
+     - 10,490
+     - 2,557
+     - 2
+   * - canceller schedule, firmware slots and lane adder
+     - 2,548
+     - 755
+     - 0
+   * - cross-term band filter (``u_xband``)
+     - 3,923
+     - 979
+     - 0
+   * - register port, sequencer, root gate and port registers
+     - 1,124
+     - 354
+     - 0
+   * - partition at ``LANES`` = 2
+     - 77,754
+     - 29,962
+     - 4
+   * - top's own logic, of which 26,659 in the cross-term generators
+     - 32,155
+     - 5,587
+     - 2
+
+A partition places 142,751 instances for its 77,754 synthesized cells
+(1.84 times), and the top 55,712 for 32,155 (1.73 times), taps and fill
+aside. What the growth is made of is in *First synthesis and the lane
+count*, section Growth in layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - size
+     - planned (the specification's original figure)
+     - corrected, ``LANES`` = 2
+     - corrected, ``LANES`` = 4
+   * - placed instances, a partition
+     - 72,000
+     - 142,751
+     - about 181,900
+   * - placed instances, top's own
+     - 32,000
+     - 55,712
+     - 55,712
+   * - placed instances, whole block
+     - about 320,000
+     - 626,716
+     - about 783,100
+   * - SRAMs
+     - 34
+     - 18
+     - 34
+
+The four-lane column adds two lanes of about 10,650 cells each to the
+partition and takes the same growth. The block is built at ``LANES`` = 2:
+two history SRAMs and two tap memories in each partition, and the two
+capture SRAMs at the top. A partition of 77,754 cells stays within what
+sign-off can take at one level, about 110,000 synthesized cells. The
+external echo span that two lanes leave is open in *Lacework-ICS design
+review* (R2-4 and R3-4).
 
 Targets
 -------

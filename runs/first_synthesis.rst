@@ -78,3 +78,192 @@ What it costs:
 
 Left open: the placed count, which the placement repair inflates, and the
 converters' area, which drives the count far more than the lanes do.
+
+Growth in layout
+----------------
+
+The reference build of commit 9f7c2ea (``make synth`` and the layout flow to
+its final stage, at ``LANES`` = 2) places 142,751 cells in a partition for
+77,754 synthesized, and 55,712 at the top for 32,155, taps and fill aside.
+``make cell-count``, with ``BUILD`` pointed at that build, compares each
+level's ``final.v`` with its ``synth.v`` (``flow/check/cell_count.py``). It matches the cells by name,
+sorts the added buffers and inverters by the net they sit on (clock
+network, scan enable tree) or by the name the layout gives them (hold,
+port), and counts the rest as repair. The stage DEFs date each added cell.
+Its reports go to ``build/checks/size``.
+
+.. list-table:: Synthesized against final cells, reference build of 9f7c2ea
+   :header-rows: 1
+   :widths: 34 11 11 11 11 11 11
+
+   * - kind
+     - partition, synthesized
+     - partition, final
+     - partition, change
+     - top, synthesized
+     - top, final
+     - top, change
+   * - flops (scan flops in the final netlist)
+     - 29,962
+     - 29,962
+     - 0
+     - 5,587
+     - 5,587
+     - 0
+   * - clock gates
+     - 3,694
+     - 3,694
+     - 0
+     - 129
+     - 129
+     - 0
+   * - logic gates
+     - 33,314
+     - 34,058
+     - +744
+     - 18,688
+     - 18,908
+     - +220
+   * - tie cells
+     - 2
+     - 198
+     - +196
+     - 2
+     - 10
+     - +8
+   * - buffers from synthesis
+     - 299
+     - 1
+     - -298
+     - 4
+     - 0
+     - -4
+   * - inverters from synthesis
+     - 10,483
+     - 8,885
+     - -1,598
+     - 7,745
+     - 7,507
+     - -238
+   * - scan enable buffers
+     - 0
+     - 3,164
+     - +3,164
+     - 0
+     - 704
+     - +704
+   * - clock tree buffers
+     - 0
+     - 795
+     - +795
+     - 0
+     - 377
+     - +377
+   * - hold buffers
+     - 0
+     - 5,950
+     - +5,950
+     - 0
+     - 768
+     - +768
+   * - port buffers
+     - 0
+     - 32
+     - +32
+     - 0
+     - 83
+     - +83
+   * - repair buffers
+     - 0
+     - 17,997
+     - +17,997
+     - 0
+     - 21,441
+     - +21,441
+   * - repair inverters
+     - 0
+     - 38,015
+     - +38,015
+     - 0
+     - 198
+     - +198
+   * - placed cells
+     - 77,754
+     - 142,751
+     - +64,997
+     - 32,155
+     - 55,712
+     - +23,557
+   * - taps
+     - 0
+     - 3,416
+     - 
+     - 0
+     - 3,975
+     - 
+   * - fillers
+     - 0
+     - 113,834
+     - 
+     - 0
+     - 701,605
+     - 
+
+Every flop is swapped for its scan twin in place, so scan adds no flops,
+and the kit's one flop without a twin is barred in synthesis. Layout
+removed 1,817 logic gates of the partition and rebuilt them as 2,561
+(the logic row's net +744), and dropped most of the buffers that synthesis
+had left. The rows by the stage that first holds the cells, partition
+first:
+
+.. code-block:: text
+
+   channel                  6_scan_stitch  7_place_global  8_place_detail   9_cts  10_route_global  11_route_detail
+   scan enable buffers               1465               0               0       0             1699                0
+   clock tree buffers                   0               0               0     795                0                0
+   hold buffers                         0               0               0    1845             2067             2038
+   repair buffers                       0           15104            2350     415              128                0
+   repair inverters                     0           31274            2901    3432              408                0
+
+   lacework                 6_scan_stitch  7_place_global  8_place_detail   9_cts  10_route_global  11_route_detail
+   scan enable buffers                249               0               0       0              455                0
+   hold buffers                         0               0               0     260              223              285
+   repair buffers                       0           19126            1533      43              739                0
+
+Most of the growth comes in timing-driven global placement, whose own
+electrical repair (``+18.27%`` of area in the partition's log) adds 46,378
+buffers and inverters there and 19,126 buffers at the top. The scan enable tree
+doubles once the global routing stage releases it for the electrical
+repair, which buffers its long leaf nets for slew.
+
+Waste
+~~~~~
+
+Two causes show cells that do no work a single cell could not do.
+
+- Hold buffers on scan links. Of the partition's 5,950 hold buffers, about
+  3,900 end on a scan input, and at the top 654 of 768. The chains are ordered by
+  location, so most links join flops on different leaf clock nets:
+
+  .. code-block:: text
+
+     scan links, flop to flop, and the hold buffers on them:   (channel)
+       across two clock nets           20063 links     3987 hold buffers
+       on one clock net                 9891 links       12 hold buffers
+
+  The routed repair, which times the functional mode alone, still adds
+  1,654 of them, because the kit's scan flop has a hold check on SI with no
+  condition on SE. Ordering each chain within a leaf clock net, or across
+  nets whose arrivals are close, would save most of the 16,250 such buffers
+  of the four partitions and the top. We have not tried it.
+- Inverter pairs. The final partition holds 16,807 inverters whose one load
+  is another inverter, against 134 after synthesis. Repair added 38,015
+  inverters, 31,274 of them in global placement, and 9,010 of the pairs
+  drive a single pin. Each pair does a buffer's work in two cells, so a
+  repair with buffers in their place would drop about 16,800 placed cells a
+  partition (12%), some 67,000 over the block. We have not tried it, nor
+  compared the area. The top has 127 pairs.
+
+Not counted: what each repair buffer fixes (slew, load or setup), which the
+netlists do not say, the nets that the top's repair buffers stand on, and
+the cells of a flow with either change.
