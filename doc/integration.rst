@@ -1,13 +1,68 @@
 Lacework-ICS integration notes
 ==============================
 
-``lacework`` is a hard block on ASAP7 of about 550 x 275 um, with its own
+``lacework`` is a hard block on ASAP7 of 564.84 x 282.42 um, with its own
 clock trees and power grid, and it holds four copies of the ``channel``
 partition. It takes the wideband receive stream from the front end on its
 west edge and drives the cancelled transmit stream to the crest-factor block
 on its east edge. Firmware reaches it through a 32-bit AHB-Lite slave on the
 north edge. The ports and registers are specified in *Lacework-ICS
-interface*, and the design in *Lacework-ICS specification*.
+interface*, and the design in *Lacework-ICS specification*. These notes
+give what an integrator needs beyond those two documents.
+
+Figures name their run. "Reference build" is the reference build of commit
+9f7c2ea, from synthesis to the final stage at both levels. "Partition run"
+and "top run" are the whole sign-off runs of commits ab6eeba and fbad4b4,
+and "layout checks" are the flat-timing, trunk and idle-power checks on the
+layouts of b873c62 (partition) and 7ce7852 (top), which later commits leave
+unchanged (*Lacework-ICS layout checks*).
+
+Outline and pins
+----------------
+
+The outline is frozen at 564.84 x 282.42 um (159,522 um2), a 2:1
+rectangle. The partitions stand 2 x 2 either side of a centre column of
+93 um, which holds the top's logic and the two capture SRAMs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 20 22
+
+   * - edge
+     - ports
+     - layers
+     - place
+   * - west
+     - ``wbi_*``
+     - M4, M6
+     - y = 139.4 to 143.2 um, level with the channel between the north and
+       south partitions
+   * - east
+     - ``wbo_*``
+     - M4, M6
+     - y = 139.4 to 143.3 um
+   * - north
+     - ``fabric_clk``, ``fabric_rst_n``, AHB-Lite, ``irq``
+     - M5, M7 (``fabric_clk`` on M7)
+     - x = 238.1 to 298.4 um, over the column
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - M5, M7 (``core_clk`` on M7)
+     - x = 238.1 to 326.7 um, under the column
+   * - whole area
+     - ``VDD``, ``VSS``
+     - M9 straps
+     - 1.6 um wide, pairs every 21.6 um
+
+``core_clk`` sits at x = 282.45 um on the south edge and ``fabric_clk`` at
+x = 290.83 um on the north edge, both on M7. The pin places are those of
+the reference build's final DEF.
+
+The block routes signals on M2 to M7 and its supply on M1 to M9. Its
+abstract obstructs every layer from M1 to M9 over the whole outline and
+leaves only the pins and the M9 supply straps open, so the chip routes
+nothing over the block. The SRAMs inside carry no layout in the GDS
+(see Known limits).
 
 Clocks
 ------
@@ -39,27 +94,75 @@ samples on ``core_clk``. Four input strobes must span at least 90 core
 cycles, so with a 64 MS/s input the core clock must not fall below
 1.44 GHz, and 1.45 GHz leaves 0.7% of margin. The block was timed with a
 setup uncertainty of 20 ps on ``core_clk`` and 60 ps on ``fabric_clk``, and
-8 ps for hold, and the chip's clock jitter must fit in these.
+8 ps for hold, and the chip's clock jitter must fit in these. Each clock
+port is timed as driven by a ``BUFx4_ASAP7_75t_R``, and every clock pin
+inside is held to 50 ps of transition at SS_aged.
+
+Insertion delay from the clock pin, with the 5% derates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 40 28
+
+   * - clock
+     - corner
+     - registers
+     - run
+   * - ``core_clk``
+     - SS_aged
+     - top 353.6 to 437.3 ps, partitions 377.9 to 463.5 ps
+     - layout checks
+   * - ``core_clk``
+     - FF
+     - latest register 286.8 ps
+     - layout checks
+   * - ``fabric_clk``
+     - SS_aged
+     - 71.1 to 93.1 ps
+     - reference build, top's final clock report
+   * - ``fabric_clk``
+     - FF
+     - 41.2 to 57.3 ps
+     - reference build, top's final clock report
+
+Insertion at TT was not measured. The partitions' clock pins are reached
+104 to 122 ps after ``core_clk`` at SS_aged and 66 to 77 ps at FF
+(reference build, trunk ends).
+
+The port budgets count from the mean clock arrival at the block's own
+registers, not from the clock pin. The chip's tree must therefore clock the
+registers of the front end and the crest-factor block at that arrival,
+which at SS_aged lies among the top's registers, 353.6 to 437.3 ps after
+the ``core_clk`` pin (about 400 ps), and at FF at most 264.1 ps after it
+(reference build, top's final clock report). Its root must stand far
+enough upstream of the south pin to give the block's pin that lead, so the
+pin is best taken as an early branch of the chip's tree. ``fabric_clk``
+needs a lead of about 80 ps on the bus fabric's registers in the same way.
 
 Resets
 ------
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low. ``core_rst_n`` is
-asserted asynchronously and released through a synchronizer inside the
-block. ``fabric_rst_n`` is the bus's HRESETn: AHB-Lite releases it
-synchronously to ``fabric_clk``, and the block uses it as it arrives, so it
-must meet the bus inputs' timing (1.25 ns after the rising edge at most).
-Each must be held low for at least 4 cycles of each clock, with both clocks
-running, because the registers behind them reset synchronously. No order is
+asserted asynchronously and released through a two-stage synchronizer in
+the core domain. The top then drives each partition's reset through a
+register at its port, and the partition registers it once more, so the
+partitions leave reset two core cycles after the top's own logic.
+``fabric_rst_n`` is the bus's HRESETn: AHB-Lite releases it synchronously
+to ``fabric_clk``, and the block uses it as it arrives, so it must meet the
+bus inputs' timing (1.25 ns after the rising edge at most). Each must be
+held low for at least 4 cycles of each clock, with both clocks running,
+because the registers behind them reset synchronously. No order is
 required. At power-up we expect both resets to be asserted with the clocks
 running and released in either order. Either reset may later be asserted
 alone, and the outcomes are in *Lacework-ICS interface*, section Resets.
 
-After a core reset every channel is disabled. A core-domain access in the
-first 2 fabric cycles after the release ends with ERROR, so firmware should
-wait a few fabric cycles first. A channel is ready about 256 core cycles
-after its bit in ``CHAN_EN`` is set, at the next strobe of phase 0, and
-firmware polls ``STATUS`` for it.
+After a core reset every channel is disabled, and the canceller writes an
+inactive zero word into every tap, which takes 64 core cycles. A
+core-domain access in the first 2 fabric cycles after the release ends with
+ERROR, and a strobe in the first 2 core cycles is dropped, so firmware
+waits a few fabric cycles and the front end a few core cycles. A channel is
+ready about 256 core cycles after its bit in ``CHAN_EN`` is set, at the next
+strobe of phase 0, and firmware polls ``STATUS`` for it.
 
 Port timing
 -----------
@@ -80,7 +183,7 @@ Port timing
      - east
      - ``core_clk``
      - output delay 310 ps
-   * - AHB-Lite inputs
+   * - AHB-Lite inputs, ``fabric_rst_n``
      - north
      - ``fabric_clk``
      - input delay 1.25 ns
@@ -88,14 +191,21 @@ Port timing
      - north
      - ``fabric_clk``
      - output delay 1.25 ns
+   * - ``scan_in``, ``scan_out``, in shift mode
+     - south
+     - ``core_clk``, ``fabric_clk`` (bit 35)
+     - 2 ns each way of the 10 ns period
 
-The budgets are the delays allowed outside the block and count from the
-mean clock arrival at the block's port registers. The chip's clock tree
-must therefore clock the neighbours' registers at that arrival, which the
-Liberty views give. The minimum delays are 0, so hold is met inside the
-block for any external delay from 0 up. The SDC states the driving cell and
-load assumed at every port, clock ports included. The scan ports have no
-budget in the specification, and the shift-mode SDC gives the figures used.
+The minimum delays are 0, so hold is met inside the block for any external
+delay from 0 up. The views assume that every input, the clocks included, is
+driven by a ``BUFx4_ASAP7_75t_R`` and that every output drives 10 fF, the
+input of the next block's buffer and about 50 um of wire. A heavier load or
+a weaker driver needs the block timed again. ``core_rst_n`` is bounded to
+one core period from its pin and has no hold check. ``scan_en`` is constant
+in each mode and is not timed as a switching input. The partition's own
+views assume 4 fF on each of its outputs and 450 ps of each core period on
+the top's side of every port (*Lacework-ICS constraints*, section Partition
+port budgets).
 
 AHB-Lite slave
 --------------
@@ -117,14 +227,54 @@ AHB-Lite slave
 - While ``fabric_rst_n`` is low the slave answers OKAY with ``hreadyout``
   high.
 
-Interrupt
----------
+Registers and interrupt
+-----------------------
+
+The register map is in *Lacework-ICS interface*, sections Top-level
+registers and Channel registers, and the outcomes of resets and of tap
+accesses in its sections Resets and Channel registers. How events cross to
+the interrupt is in *Lacework-ICS specification*, section Interrupt events.
 
 ``irq`` is a level, active high and registered on ``fabric_clk``. It is high
 while any unmasked bit of ``IRQ_PENDING`` is set (overrun and uncorrectable
 tap word for each channel, and capture done). Pending bits are cleared by
 writing 1. ``IRQ_MASK`` resets to 0, so ``irq`` stays low until firmware sets
-it, and ``irq`` is 0 during a fabric reset.
+it, and ``irq`` is 0 during a fabric reset. Several events may merge into
+one pending bit, and ``DROPS`` and ``TAP_ECC`` of each channel count every
+event.
+
+Tap placement through the capture memories
+------------------------------------------
+
+Firmware finds the echo paths from a capture and places the taps. The
+canceller then adapts their coefficients, with ``CTRL.adapt`` at its reset
+value of 1. We expect these steps for each channel:
+
+#. Enable the channel and wait for its ready bit in ``STATUS``.
+#. Write the channel number and the start bit to ``CAP_CTRL`` and wait for
+   ``STATUS`` [9] or the capture-done interrupt. A capture holds 2,048
+   consecutive samples (128 us).
+#. Read ``CAP_RX`` (the received y(n), before cancellation) and ``CAP_TX``
+   (the cancelled e(n)) at the same addresses, and check ``CAP_ECC`` after
+   each read.
+#. Form the transmitted regressor x(n) from e(n) as the specification
+   gives it (round by 4 bits, saturate to plus and minus 2047), and
+   correlate y(n) with x(n - d) for d from 1 to 512. A peak at d is an echo
+   path of canceller delay d.
+#. For each path write a tap with lane ``L = (d - 1) div 256`` and delay
+   field ``D = (d - 1) mod 256``, active, regressor select 0, and for its
+   third-order part a second tap with select 1 at d - 10, which allows for
+   the group delay of the cross-term band filter. ``TAP_LO`` and ``TAP_HI``
+   go back to back, and a zero coefficient is a fair start.
+
+The canceller delay d is the external echo delay plus the converters'
+round trip of 251.75 samples (*Lacework-ICS filter design*, section
+Converter delay), so the 512 samples of two lanes reach external delays of
+0 to 260.25 samples only (see Known limits). An echo whose external delay
+is not 1 strobe modulo 4 falls between two taps, and firmware places both.
+A capture runs while the canceller runs, so a second capture shows the
+residual in e(n). The bench runs the capture and the tap writes, but not
+this procedure as a whole.
 
 Scan
 ----
@@ -133,29 +283,75 @@ The block has two modes, functional and shift. In functional mode
 ``scan_en`` must be tied low. In shift mode ``scan_en`` is high, both clocks
 run at 100 MHz from their own ports, and every clock gate is held open.
 
-There are 36 chains on ``scan_in[35:0]`` and ``scan_out[35:0]``, each in one
-clock domain. Bits 8k to 8k + 7 are the chains of partition k, bits 32 to 34
-the top's core-domain chains and bit 35 its fabric-domain chain. The
-reset synchronizers are not on the chains. No test patterns are delivered,
-and the chain lengths are in the scan step's reports.
+There are 36 chains, each in one clock domain and each from its own
+``scan_in`` bit to the ``scan_out`` bit of the same number. Bits 0 to 31 pass
+through the top's port buffers and repeaters to the partitions' own ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 32
+
+   * - ``scan_in``, ``scan_out``
+     - chain
+     - clock
+     - flops (reference build)
+   * - ``8k`` to ``8k + 7``
+     - chains 0 to 7 of partition ``u_channel<k>``
+     - ``core_clk``
+     - 3,745 or 3,746 each
+   * - 32 to 34
+     - the top's core-domain chains
+     - ``core_clk``
+     - 1,802 each
+   * - 35
+     - the top's fabric-domain chain
+     - ``fabric_clk``
+     - 179
+
+The longest chain takes 3,746 shift cycles, 37.5 us at 100 MHz. Every flop
+is on a chain but the two flops of the core reset synchronizer, which have
+an asynchronous reset. The scan flops have only an inverted output, so each
+stage inverts the shifted data, and repair may add inverters on a link. The
+polarity of each chain is therefore taken from the final netlist, which the
+scan shift simulation (``make scan-check``) shifts through. No test patterns
+are delivered.
 
 Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``, with no power domains,
 switches or retention, and the SRAMs share it. The nominal supply is 0.7 V.
-Setup is signed off at 0.63 V and 100 C on aged libraries, and hold at the
-fast corner.
 
-M8 and M9 carry the block's power over its whole area, so the chip routes
-no signals over it. The top's M9 straps are fed from the chip's bump array
-above the block. The IR analysis takes each rail's bumps 43.2 um apart in
-both directions, on every second crossing of its own M8 and M9 straps, with
-pads of about 16 um (signoff/lacework_bumps.toml, written by
-``make bump-sources``). A sparser bump map needs a new IR run. The static drop budget of 2% per rail is the block's own
-(0.5% in a partition and 1.5% at the top), and the drop in the package and
-the bumps comes on top of it. Power at the typical corner, for the workload
-and with every channel disabled, is in the sign-off power run record.
+M8 and M9 carry the block's power over its whole area, and the M9 straps
+are its supply pins, fed from the chip's bump array above the block. The IR
+analysis takes each rail's bumps 43.2 um apart in both directions, on every
+second crossing of its own M8 and M9 straps, 91 bumps for each net with
+pads of about 16 um (signoff/lacework_bumps.toml, written by ``make
+bump-sources`` from the routed top). A sparser bump map needs a new IR run.
+
+The static drop budget of 2% per rail is the block's own, and the drop in
+the package and the bumps comes on top of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - level
+     - budget
+     - static drop
+     - run
+   * - partition
+     - 0.5%
+     - 0.30% (2.07 mV at 30.8 mW)
+     - partition run
+   * - top, from the bumps to the partitions' M7 pins
+     - 1.5%
+     - 1.11% (7.80 mV at 143.1 mW, each partition taken at 31.1 mW)
+     - top run
+
+Sign-off's power figure for the whole block on the workload is 143.1 mW
+(top run). At TT with every channel disabled, standard-cell power is
+8.16 mW against 183.11 mW at full load (layout checks, SRAMs aside).
 
 Hand-off views
 --------------
@@ -187,16 +383,147 @@ level are in ``build/signoff/LEVEL/``.
 The aging script that makes the SS_aged libraries from the installed SS
 libraries travels with the repository, and make runs it.
 
-Open items
-----------
 
-- The die size and ``LANES`` are set from the first synthesis, and every
-  figure above that rests on them may move.
-- The echo span of 64 us at ``LANES`` = 4 is measured at the canceller. The
-  span seen outside the block is shorter by the converters' round-trip
-  delay, and whether the translator needs 64 us there is open.
-- The SRAMs are the kit's abstract memories, with typical-only timing and
+Corners and aging
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - corner
+     - libraries
+     - used for
+   * - SS_aged
+     - kit SS (0.63 V, 100 C), delay and transition tables scaled by 1.08
+     - setup, transition limits, synthesis
+   * - TT
+     - kit TT (0.7 V, 25 C)
+     - power and IR drop
+   * - FF
+     - kit FF, unaged
+     - hold
+
+ASAP7 has no aged libraries, so the end-of-life corner is derived from the
+kit's SS libraries by scaling every delay and every output transition by
+1.08 (``AGING_SCALE`` in the Makefile). The timing checks of the flops
+(setup and hold) and everything else in the libraries stay as the kit
+gives them. The SRAM views exist at the typical corner only. Their aged
+copy is the typical view with the same scaling, and they are timed with
+the typical view itself at TT and FF, with 10% derates each way at every
+corner.
+
+Aging script
+------------
+
+``flow/aging/age_liberty.py`` writes the SS_aged libraries, and it is part
+of the hand-off. It reads one or more Liberty files, plain or gzip, and
+writes one aged copy of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - in the copy
+     - change
+   * - ``values`` of every ``cell_rise``, ``cell_fall``, ``rise_transition``
+       and ``fall_transition`` table
+     - each number multiplied by the scale (1.08) and written with six
+       significant digits
+   * - the library's name
+     - ``_SS_`` becomes ``_SS_aged_``, or ``_SS_aged`` is appended when the
+       name has no ``_SS_``
+   * - first lines
+     - a comment naming the source file, the scale and the corner
+   * - everything else
+     - unchanged: the tables' index axes (input transition and load),
+       ``rise_constraint`` and ``fall_constraint`` tables (setup, hold,
+       recovery, removal), power tables, capacitances, leakage, operating
+       conditions, nominal voltage and temperature, and limits such as
+       ``max_transition``
+
+The script parses every statement of the file and stops with the file
+name and line at the first one that it cannot read. It also stops at a
+table inside a ``timing`` group that is neither a delay, a transition nor a
+check, because such a table might be a delay that would escape the
+scaling, and at a file with no delay or transition table. It then exits
+with 1 and writes nothing under the target name. A copy is written to
+``NAME.lib.part`` and renamed when complete.
+
+``make lib`` runs it once for each source, as below, on the kit's 15 SS
+libraries (AO, INVBUF, OA, SEQ and SIMPLE in LVT, RVT and SLVT) and on the
+typical views of the three SRAMs:
+
+.. code-block:: text
+
+   python3 flow/aging/age_liberty.py --scale 1.08 --corner SS_aged --output-dir build/lib/SS_aged \
+       $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz
+   python3 flow/aging/age_liberty.py --scale 1.08 --corner SS_aged --output-dir build/lib/SS_aged \
+       $FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+
+The output is named from the source's file name, without ``.gz`` and
+``.lib``, with the same renaming as the library and ``.lib`` added, and it
+is never compressed:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - source
+     - aged copy in ``build/lib/SS_aged``
+   * - ``asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz``
+     - ``asap7sc7p5t_AO_LVT_SS_aged_nldm_211120.lib``
+   * - ``asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib``
+     - ``asap7sc7p5t_SEQ_RVT_SS_aged_nldm_220123.lib``
+   * - ``fakeram_256x128.lib``
+     - ``fakeram_256x128_SS_aged.lib`` (library ``fakeram_256x128_SS_aged``)
+
+For each file it prints the target and the number of tables scaled, for
+example 148 for the INVBUF LVT library and 4 for each SRAM view. The
+libraries keep the kit's nominal voltage and temperature (0.63 V and 100 C
+for the cells, 0.7 V and 25 C for the SRAMs), so a tool that reads
+the operating point from the library sees the SS or typical figures, not
+an aged one.
+
+Known limits
+------------
+
+- Echo span. At ``LANES`` = 2 the taps reach canceller delays of 1 to 512
+  samples (32 us), and the converters' round trip of 251.75 samples leaves
+  external echo delays of 0 to 260.25 samples (16.3 us), against the
+  plan's 64 us. Lane 0 reaches external delays of 4.25 samples only.
+  Whether the translator needs more is open (*Lacework-ICS design
+  review*, R2-4 and R3-4).
+- Neighbouring intermodulation bands (review item R3-9). With full 7.77 MHz
+  channels and a plain cubic amplifier, the products centred 8 MHz away
+  spread into a channel with about as much power as those centred on it.
+  The cross-terms model only the latter, so one cross-term tap removes
+  4.5 dB of channel 0's in-band intermodulation (*Lacework-ICS filter
+  design*, section Open points).
+- Top not signed off. The top run ends SIGNOFF OPEN on the rows of
+  ``signoff/pending``:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 30 70
+
+     * - check
+       - figure
+     * - mutants, all
+       - 23 of 30 caught (76.7% against 85%); the seven survivors are
+         judged unable to change a port in legal use, and the last is
+         proved equivalent
+     * - slew, functional mode, SS_aged
+       - 80.6 ps against 80 ps on two pins of the net from
+         ``u_channel3/reg_rdata[19]``, which the partition drives through
+         3.2 fF of its own wire with no buffer; the cure is an output
+         buffer in the partition
+     * - slew, shift mode, SS_aged
+       - the same net, 0.6 ps over
+
+- SRAMs. They are the kit's abstract memories, with typical-only timing and
   power and no layout in the GDS. Their timing and power figures are
   estimates, and the chip needs real memories with the same pins.
-- The bump pitch assumed for IR must be checked against the chip's bump
-  plan.
+- Bumps. The bump pitch assumed for IR must be checked against the chip's
+  bump plan.
+- Insertion delay at TT was not measured.

@@ -85,6 +85,10 @@ Growth in layout
 The reference build of commit 9f7c2ea (``make synth`` and the layout flow to
 its final stage, at ``LANES`` = 2) places 142,751 cells in a partition for
 77,754 synthesized, and 55,712 at the top for 32,155, taps and fill aside.
+That build held the outlines at their frozen sizes (235.386 x 124.470 um
+and 564.84 x 282.42 um) through a change to the floorplan settings that is
+not part of the commit. At those sizes the partition starts at 63.00%
+utilization, which is what the commit's own settings aim for.
 ``make cell-count``, with ``BUILD`` pointed at that build, compares each
 level's ``final.v`` with its ``synth.v`` (``flow/check/cell_count.py``). It matches the cells by name,
 sorts the added buffers and inverters by the net they sit on (clock
