@@ -76,8 +76,8 @@ What it costs:
 - The partition at 84,787 synthesized cells stays well inside what the
   sign-off command fits on this machine (about 110,000 per level).
 
-Left open: the placed count, which the placement repair inflates, and the
-converters' area, which drives the count far more than the lanes do.
+Left open: the converters' area, which drives the count far more than the
+lanes do. What the placement repair adds is taken apart below.
 
 Growth in layout
 ----------------
