@@ -13,7 +13,7 @@ size_inputs = --level $(1) --synth $(BUILD)/$(1)/synth.v \
 .PHONY: cell-count cell-count-case
 
 # CELL COUNT
-# Synthesized cells by unit, and the growth by kind from synthesis to the
+# Synthesized cells by unit and by the units within, and the growth by kind from synthesis to the
 # final netlist, dated by the stage DEFs. It reads what the flow left and
 # never starts it.
 cell-count: flow/check/cell_count.py cell-count-case
@@ -22,11 +22,13 @@ cell-count: flow/check/cell_count.py cell-count-case
 	$(foreach level,$(LEVELS),\
 	  $(PYTHON) flow/check/cell_count.py $(call size_inputs,$(level)) \
 	    > $(SIZE_DIR)/$(level)_units.rpt || status=1; \
+	  $(PYTHON) flow/check/cell_count.py $(call size_inputs,$(level)) --depth 2 \
+	    > $(SIZE_DIR)/$(level)_subunits.rpt || status=1; \
 	  $(PYTHON) flow/check/cell_count.py $(call size_inputs,$(level)) --final $(BUILD)/$(level)/final.v \
 	    $(foreach clock,$(size_clocks_$(level)),--clock $(clock)) \
 	    $(foreach stage,$(SIZE_STAGES),--stage $(stage)=$(BUILD)/$(level)/$(stage).def) \
 	    > $(SIZE_DIR)/$(level)_growth.rpt || status=1; \
-	  cat $(SIZE_DIR)/$(level)_units.rpt $(SIZE_DIR)/$(level)_growth.rpt;) \
+	  cat $(SIZE_DIR)/$(level)_units.rpt $(SIZE_DIR)/$(level)_subunits.rpt $(SIZE_DIR)/$(level)_growth.rpt;) \
 	exit $$status
 
 # The case gives one cell of the partition's netlist a master that no LEF
