@@ -103,6 +103,7 @@ ci:
 	$(MAKE) equivalence
 	$(MAKE) ci-mutants-channel
 	$(MAKE) ci-mutants-lacework
+	$(MAKE) review-bench
 
 # Sign-off finds its corners' libraries before it runs the bench.
 ci-bench-%: lib
