@@ -228,7 +228,8 @@ Bench runs are named by their test (``+test=NAME``). Model checks run with
        that cannot hold a tick and stop while a firmware request is up. An
        upset buffered word is overwritten with the stored word before the
        next period uses it.
-     - none
+     - ``idle_reload`` of the review bench, which fails with the reload
+       removed or slowed to one read in 32 cycles
    * - R3-3
      - A commit in a slot to taps 0 to 4 comes after the buffer was loaded
        for the next period, and reaches it only because the write is
@@ -280,7 +281,10 @@ Bench runs are named by their test (``+test=NAME``). Model checks run with
        inverted bits, which decodes as uncorrectable. A commit to taps 0 to
        4 puts the decoder's result (inactive, zero, uncorrectable) into the
        buffer, so every tap takes the same path.
-     - none
+     - ``double_error`` of the review bench, which fails with the second
+       bit ignored, kept after the commit, or forwarded into the buffer as
+       plain data. ``same_slot_pulses`` fails on the RTL: two words found
+       in one cycle give one ``status_tap_error`` pulse (open)
    * - R3-9
      - With full 7.77 MHz channels and a plain cubic amplifier, the
        intermodulation products centred 8 MHz away spread into a channel with

@@ -201,12 +201,144 @@ other phase runs it at 2.5 ns.
 What the bench does not cover
 -----------------------------
 
-- A double-bit tap error cannot be made through the registers, because
-  ``TAP_INJECT`` flips one bit of one commit and every period rewrites the
-  word. The uncorrectable tap case (ERROR on read, the tap-error interrupt
-  and ``TAP_ECC`` [31:16]) is therefore not run.
+- No run commits a double-bit tap word, so the uncorrectable tap case
+  (ERROR on read, the tap-error interrupt and ``TAP_ECC`` [31:16]) is not
+  run here. The review bench below covers it.
 - ``DROPS`` and ``TAP_ECC`` saturation, and an event that meets its
   ``IRQ_PENDING`` clear in the same cycle, take too long or too exact a
   timing for a run and are not checked.
 - Scan, the reset state in four-state simulation and the netlists are
   covered by their own simulations and by sign-off.
+
+Review bench
+------------
+
+The review bench (``tb/review_tb.sv``) holds directed tests for review items
+R3-2 and R3-8 of *Lacework-ICS design review*. It is kept apart from
+``lacework_tb`` because sign-off takes at most 12 bench runs a level and
+forbids a bench to reach inside the design, and R3-2 can only be tested by
+upsetting a register. It drives ``lacework`` through its ports, with the
+fabric clock at 2.5 ns, and runs once in the simulator from X.
+``make review-bench`` builds and runs it, and fails unless every test prints
+its pass line and no check failed. It is the last step of ``make ci``.
+
+The bench also reads a few signals inside the design: the lanes'
+``buffer_data``, the canceller's ``tick`` of channel 0 and the partitions'
+``status_tap_error``. It writes only ``buffer_data``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - test
+     - drives
+     - checks
+   * - ``idle_reload``
+     - Channel 0 with adapt off, taps 0 to 4 of lane 0 active at D = 0
+       to 4, and lane 1 tap 1 inactive (``0x0141_2345``, ``0x0005_4321``).
+       Sixteen upsets of all five lane 0 entries and of lane 1 entry 1 at
+       spread phases of the reload, with the input idle, then a last one
+       83 cycles ahead of the first period, then 1,600 strobes of a tone
+       at -11.5 MHz. The whole run is repeated without upsets.
+     - Each upset is gone from the buffer after 85 idle cycles. Every tap
+       reads back as committed, ``TAP_ECC`` stays 0, and each of the 1,600
+       ``wbo`` samples equals that of the run without upsets.
+   * - ``double_error``
+     - Channel 1. ``TAP_INJECT`` with and without the arm, then two
+       double-bit commits (lane 0 tap 40 with bits 3 and 5, lane 1 tap 1
+       with bits 0 and 60) and one single-bit commit (lane 0 tap 7, bit
+       17), 400 idle cycles, and 16 strobes. Later a double-bit commit to
+       lane 0 tap 3 during traffic, so that the next period takes the
+       buffered word without an idle reload.
+     - ``TAP_INJECT`` read-back (``0x4503`` reads ``0x3``, ``0x4543``
+       reads ``0x4543`` and ``0x3`` after the commit). ERROR on the
+       ``TAP_LO`` reads of both double-bit taps while idle, and the
+       corrected word for tap 7. Nothing counted and no pulse before the
+       first period. Then ``TAP_ECC`` = ``0x0002_0001``, two
+       ``status_tap_error`` pulses, ``IRQ_PENDING`` = ``0x20`` with
+       ``irq`` low until ``IRQ_MASK`` [5] is set, write-1-to-clear, both
+       taps reading 0 with OKAY and tap 7 its word, and ``TAP_ECC``
+       cleared by a write. The commit in traffic gives one pulse,
+       ``0x0001_0000``, the pending bit and a zero tap.
+   * - ``same_slot_pulses``
+     - Channel 1, double-bit commits to tap 9 of both lanes, 16 strobes.
+     - ``TAP_ECC`` = ``0x0002_0000``, both taps read 0, and two
+       ``status_tap_error`` pulses, one for each word as *Lacework-ICS
+       interface* gives the port.
+
+Results of ``make review-bench`` at commit 62befcc, in 5 s (30 s of
+processor time on 3 threads):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 68
+
+   * - test
+     - result
+     - notes
+   * - ``idle_reload``
+     - pass
+     - The first period starts 85 core cycles after the first strobe, and
+       the last upset lands 83 cycles ahead of it.
+   * - ``double_error``
+     - pass
+     -
+   * - ``same_slot_pulses``
+     - FAIL
+     - One ``status_tap_error`` pulse for the two words, while
+       ``TAP_ECC`` counts both. The partition's ``channel_regs`` pulses on
+       any uncorrectable word in a cycle, and the lanes find the words of
+       one tap index in the same cycle. The RTL or the interface must
+       change. ``IRQ_PENDING`` is set either way.
+
+The target fails until that miss is settled, and so does ``make ci``.
+
+Each test was shown to fail on a faulty design. We ran the bench once on
+each of five copies of the RTL, kept outside the repository, with
+``REVIEW_RTL_DIR`` pointing at the copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - fault
+     - fails
+     - first checks that fail
+   * - no idle reload (``refresh_read`` tied low in
+       ``canceller_schedule``)
+     - ``idle_reload``
+     - Upsets survive 85 cycles. Lane 1 tap 1 reads ``0x0141_2245``,
+       lane 0 taps 0 to 4 read their upset words, and 1,097 ``wbo``
+       samples differ from the run without upsets.
+   * - reload every 32 cycles (``refresh_wait`` one bit wider)
+     - ``idle_reload``
+     - Upsets survive 85 cycles, taps 2 to 4 read their upset words, and
+       1,035 ``wbo`` samples differ.
+   * - second bit ignored (``request_inject_second`` tied low in
+       ``canceller_firmware``)
+     - ``double_error``
+     - Both taps read OKAY while idle, no pulse, ``TAP_ECC`` =
+       ``0x0000_0003``, no pending bit and ``irq`` low, taps not rewritten.
+   * - second bit kept after the commit (``channel_regs``)
+     - ``double_error``
+     - ``TAP_INJECT`` reads ``0x4503`` after the commit.
+   * - double-bit commit forwarded into the buffer as plain data
+       (``canceller_lane``)
+     - ``double_error``
+     - The commit in traffic gives no pulse and no count, and tap 3
+       keeps its word. With 400 idle cycles after the commits the reload
+       hides this fault, which is why the commit in traffic was added.
+
+``same_slot_pulses`` failed on every copy, as on the RTL.
+
+The review bench leaves these weaknesses:
+
+- The 80-cycle bound of the reload is judged by reading the buffer inside
+  the design. At the ports it shows only through the last upset, which
+  comes 83 cycles ahead of the first period.
+- ``wbo`` is compared with a run of the same bench without upsets, not with
+  the reference model.
+- No upset is made while a channel is disabled, and no test has a firmware
+  request cancel a reload or a tick follow a reload read.
+- The bench is not part of sign-off, so gate-level runs and the mutant
+  check never use it, and it does not run in Verilator.

@@ -29,6 +29,12 @@ fail, so a check that has stopped looking is seen at once.
      - each level's final or placed DEF, else its netlist
      - partition netlist swapped to SLVT
 
+Beside these, ``make review-bench`` runs a directed testbench of its own
+for review items R3-2 and R3-8. It is not part of sign-off's bench and has
+no faulty case in the target. Its tests, results and the faulty designs
+that each test was seen to fail on are in *Lacework-ICS test plan*
+(section Review bench).
+
 The simulations run in four states, from X, in the simulator that
 ``tools/sim.mk`` names. Netlists use the kit's cell models without their
 timing. The kit models its RVT cells only, so the checks write run-time
