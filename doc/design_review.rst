@@ -289,8 +289,9 @@ Bench runs are named by their test (``+test=NAME``). Model checks run with
        buffer, so every tap takes the same path.
      - ``double_error`` of the review bench, which fails with the second
        bit ignored, kept after the commit, or forwarded into the buffer as
-       plain data. ``same_slot_pulses`` fails on the RTL: two words found
-       in one cycle give one ``status_tap_error`` pulse (open)
+       plain data. ``same_slot_pulses`` found two words in one cycle given
+       one ``status_tap_error`` pulse, and passes since ``channel_regs``
+       owes each word a pulse of its own
    * - R3-9
      - With full 7.77 MHz channels and a plain cubic amplifier, the
        intermodulation products centred 8 MHz away spread into a channel with

@@ -286,12 +286,13 @@ processor time on 3 threads):
    * - ``same_slot_pulses``
      - FAIL
      - One ``status_tap_error`` pulse for the two words, while
-       ``TAP_ECC`` counts both. The partition's ``channel_regs`` pulses on
+       ``TAP_ECC`` counts both. The partition's ``channel_regs`` pulsed on
        any uncorrectable word in a cycle, and the lanes find the words of
-       one tap index in the same cycle. The RTL or the interface must
-       change. ``IRQ_PENDING`` is set either way.
+       one tap index in the same cycle.
 
-The target fails until that miss is settled, and so does ``make ci``.
+``channel_regs`` now keeps a count of words still owed a pulse and gives
+one pulse a cycle until it is empty. With that change all three tests pass
+(``make review-bench`` on the working tree after 7493f3c, 5 s).
 
 Each test was shown to fail on a faulty design. We ran the bench once on
 each of five copies of the RTL, kept outside the repository, with
@@ -329,7 +330,8 @@ each of five copies of the RTL, kept outside the repository, with
        keeps its word. With 400 idle cycles after the commits the reload
        hides this fault, which is why the commit in traffic was added.
 
-``same_slot_pulses`` failed on every copy, as on the RTL.
+``same_slot_pulses`` failed on every copy, as on the RTL before the pulse
+count was added.
 
 The review bench leaves these weaknesses:
 

@@ -1,7 +1,7 @@
 # REVIEW BENCH
 # Directed tests with the RTL of design.json, run once in the simulator of tools/sim.mk.
 # REVIEW_RTL_DIR runs the same tests on another copy of the RTL, such as a faulty one.
-REVIEW_DIR ?= build/review
+REVIEW_DIR ?= $(BUILD)/review
 REVIEW_RTL_DIR ?= rtl
 REVIEW_TIMEOUT ?= 900
 REVIEW_TESTS := idle_reload double_error same_slot_pulses

@@ -299,13 +299,22 @@ module channel_regs #(
     end
   end
 
+  // Uncorrectable words found in one cycle beyond the first wait for
+  // pulses of their own in the cycles after.
+  logic [2:0] pending_errors;
+  logic [3:0] errors_due;
+
+  assign errors_due = 4'(pending_errors) + 4'(uncorrectable_events);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       status_overrun <= 1'b0;
       status_tap_error <= 1'b0;
+      pending_errors <= '0;
     end else begin
       status_overrun <= overrun_event;
-      status_tap_error <= |uncorrectable_events;
+      status_tap_error <= errors_due != 4'd0;
+      pending_errors <= (errors_due == 4'd0) ? 3'd0 : (errors_due > 4'd8) ? 3'd7 : 3'(errors_due - 4'd1);
     end
   end
 
