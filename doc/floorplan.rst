@@ -6,9 +6,8 @@ hardened ``channel`` partition in a 2 x 2 arrangement either side of a
 centre column. The column carries the top's own logic and the two capture
 SRAMs, and every partition faces it with its pin edge. These notes derive
 the outlines, macro places, pins, power grid and scan structure that the
-layout scripts build, and give the figures of the current netlists. The
-scripts take every size from the synthesized area when they run, so the
-figures move with the netlist and the derivation stays.
+layout scripts build. The outlines were frozen at RTL freeze, and the
+scripts take the other sizes from the netlist when they run.
 
 Partition
 ---------
@@ -16,8 +15,14 @@ Partition
 Outline
 ~~~~~~~
 
-A partition starts at 63% utilization, macros included, so its core area
-is
+The outline was frozen at RTL freeze, and the floorplan takes it as fixed
+figures: a die of 235.386 x 124.470 um (29,298.5 um2) with a core margin of
+0.54 um on each side. Later changes to the netlist move the utilization,
+which the floorplan check reports against the 63% the outline was derived
+from.
+
+The derivation, done once at freeze, started from 63% utilization, macros
+included:
 
     A = (A_cells + A_macros) / 0.63
 
@@ -33,11 +38,10 @@ e above and below them and the core margin m must make a 2:1 die:
     k = (Wc - 2c - 4e - 2m) / 4
 
 With Wc = 90 um, c = e = 10.8 um and m = 0.54 um, k is 6.03 um, and with
-W H = A the width is W = -k + sqrt(k^2 + 2A). The height is never less than
-112 um, so that the history row (84 um) leaves at least a quarter of the
-height for the datapath under it. The height is rounded up to whole rows
-(0.27 um) and the width then to whole sites (0.054 um). A core margin of
-0.54 um is added on each side for the die.
+W H = A the width is W = -k + sqrt(k^2 + 2A). The height was kept at 112 um
+or more, so that the history row (84 um) leaves at least a quarter of the
+height for the datapath under it, rounded up to whole rows (0.27 um), and
+the width then to whole sites (0.054 um).
 
 .. list-table::
    :header-rows: 1
@@ -45,23 +49,23 @@ height for the datapath under it. The height is rounded up to whole rows
 
    * - figure
      - planned, 72,000 instances
-     - current netlist
+     - frozen outline
    * - standard-cell area (um2)
      - 9,360
-     - 18,658
-   * - core area at 63% (um2)
+     - 14,936
+   * - core area (um2)
      - 25,261
-     - 40,020
+     - 28,911
    * - core (um)
      - 218.6 x 115.6
-     - 276.5 x 144.7
+     - 234.306 x 123.390
    * - die (um)
      - 219.7 x 116.6
-     - 277.6 x 145.8
+     - 235.386 x 124.470
 
-The planned figures assume 0.13 um2 per instance. The current netlist has
-104,988 cells and twice that area, which makes the partition 27% wider and
-the die 22% larger than planned.
+The planned figures assume 0.13 um2 per instance. The netlist at freeze had
+77,758 cells and about twice that area, and *Lacework-ICS specification*,
+section Sizing, gives the corrected size.
 
 Macros
 ~~~~~~
@@ -117,15 +121,14 @@ Top
 Die and column
 ~~~~~~~~~~~~~~
 
-The column must hold the two capture SRAMs (20.33 x 166.6 um each) with
-their halos, 2 x (20.33 + 4.32) = 49.3 um, and the top's own cells at 45%
-density in what the SRAMs leave. The die height must hold two partitions,
-the channel and two bands of at least 10.8 um for the bus slave and the
-test pins. The script widens the column from 49.3 um until the cells fit,
-takes the height from the 2:1 ratio, raises it to the partitions' need if
-that is larger, and then takes the column as what the 2:1 width leaves.
-Four partitions shaped as above make the height the binding figure, and the
-column comes out near the 90 um that the partition's shape assumed.
+The top's outline was frozen with the partition's: a 2:1 die of 564.84 x
+282.42 um (159,522 um2). The die height holds two partitions, the channel
+and two bands of 10.8 um for the bus slave and the test pins, and the
+column is what the width leaves beside four partitions. At freeze the
+column had to hold the two capture SRAMs (20.33 x 166.6 um each) with their
+halos, 2 x (20.33 + 4.32) = 49.3 um, and the top's own cells at 45%
+density in what the SRAMs leave, and the partitions' height was the binding
+figure.
 
 .. list-table::
    :header-rows: 1
@@ -133,19 +136,19 @@ column comes out near the 90 um that the partition's shape assumed.
 
    * - figure
      - planned
-     - current netlist
+     - frozen outline
    * - die (um)
      - 533.5 x 266.8
-     - 650.2 x 325.1
+     - 564.84 x 282.42
    * - column (um)
      - 93.0
-     - 93.9
+     - 92.988
    * - channel between partitions (um)
      - 10.8
      - 10.8
-   * - top's own cell area (um2)
-     - 4,160
-     - 4,830
+   * - bands north and south (um)
+     - 10.8
+     - 10.8
 
 Partitions and SRAMs
 ~~~~~~~~~~~~~~~~~~~~
@@ -365,8 +368,8 @@ Floorplan check
 A short script in CI holds the floorplan DEF and the placed DEF of each
 level to these notes:
 
-- the floorplan's utilization within one point of 63% at the partition,
-  and the die's 2:1 ratio at the top;
+- each die equal to its frozen outline, and the top's 2:1 ratio, with the
+  partition's utilization reported against the 63% of freeze;
 - every macro fixed, inside the core and free of overlap, the history row
   on the north edge in lane order, each tap memory in its place, and the
   partitions and capture SRAMs in their slots and orientations;

@@ -62,9 +62,13 @@ set measured [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "utilization %.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2)" \
   [expr {100 * $measured}] $cell_area $macro_area $core_area]
 if {$stage eq "floorplan"} {
+  lassign $die_size frozen_width frozen_height
+  result [expr {abs($die_x1 - $die_x0 - $frozen_width) < 0.001 && abs($die_y1 - $die_y0 - $frozen_height) < 0.001}] \
+    [format "die %.3f x %.3f um against the frozen outline %.3f x %.3f um" \
+      [expr {$die_x1 - $die_x0}] [expr {$die_y1 - $die_y0}] $frozen_width $frozen_height]
   if {[info exists utilization]} {
-    result [expr {abs($measured - $utilization) <= 0.01}] \
-      [format "floorplan utilization %.2f%% within 1 point of %.0f%%" [expr {100 * $measured}] [expr {100 * $utilization}]]
+    puts [format "floorplan utilization %.2f%%, %+.2f points from %.0f%% at freeze" \
+      [expr {100 * $measured}] [expr {100 * ($measured - $utilization)}] [expr {100 * $utilization}]]
   }
   if {[info exists die_aspect]} {
     set aspect [expr {($die_x1 - $die_x0) / ($die_y1 - $die_y0)}]

@@ -1,10 +1,7 @@
 # FLOORPLAN
 set site asap7sc7p5t
-set utilization 0.63
-set history_height_share 0.75   ;# most of the core height that the history row may take
-set top_column 90.0             ;# the top's column, channel and edge bands, which with
-set top_channel 10.8            ;# four copies of the outline should make a 2:1 die
-set top_edge_band 10.8
+set die_size {235.386 124.470}  ;# frozen at RTL freeze
+set utilization 0.63            ;# at freeze, which the floorplan check reports against
 set core_margin 0.54
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25

@@ -1,12 +1,12 @@
 # FLOORPLAN
 set site asap7sc7p5t
 set core_margin 0.54
+set die_size {564.84 282.42}    ;# frozen at RTL freeze
 set die_aspect 2.0              ;# width over height
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set partition_master channel
 set partition_channel 10.8      ;# between the north and south partitions
-set column_density 0.45         ;# top's own cells over the column area beside the capture SRAMs
 set edge_band_min 10.8          ;# partition to the north and south die edges
 
 # MACROS
