@@ -94,8 +94,20 @@ repeater that the top puts at a partition pin, and a fair stand-in for the
 output stage of a neighbouring block. We take the RVT cell because sign-off
 loads the RVT libraries at every corner of both levels.
 
-Each partition output drives 4 fF, which is the input of a BUFx4 (0.5 fF)
-and about 20 um of signal wire at 0.17 fF/um up to the top's first repeater.
+Each partition output drives 12 fF. We measured the load on the top's
+routed database at SS_aged (the reference build of 9f7c2ea, before the
+partition had buffers at its pins): the top's wire from a partition pin to
+its first cell plus that cell's input, over all 168 outputs of all four
+copies, so every orientation counts. The worst was 10.87 fF (``up_i[8]`` of
+``u_channel3``, 10.36 fF of wire), the mean 5.1 fF, and 116 of the 672 nets
+were over 6 fF. The budget rounds the worst up by about a tenth for the
+top's next layout. Each output leaves the partition through a
+``BUFx6f_ASAP7_75t_R`` at its pin, which drives 12 fF at 37 ps at SS_aged
+with a 20 ps input, so the top's wire starts from a strong edge, whatever
+the partition's own wire to the register is. Every input likewise meets a
+``BUFx4_ASAP7_75t_R`` at its pin, so the top drives one 0.5 fF pin and no
+wire inside the partition.
+
 Each top output drives 10 fF, which is the input buffer of the next block and
 about 50 um of wire beyond the die edge.
 

@@ -47,7 +47,7 @@ output_ns = [0.0, 2.0]
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
+load_ff = 12
 
 # SCAN
 [[inserted]]

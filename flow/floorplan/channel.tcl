@@ -65,7 +65,11 @@ set clock_buffers {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BU
 # The filter's widest gated branch spans 80 um of M6, and behind an ICGx5 its
 # leaf buffers read 57 ps once routed. The double-height gate drives them at 39 ps.
 set clock_gate_strong ICGx8DC_ASAP7_75t_SL
-set port_buffer BUFx4_ASAP7_75t_R   ;# between an input and its logic, where placement left none
+set port_buffer BUFx4_ASAP7_75t_R   ;# at every input pin
+# Every output leaves through a buffer at its pin. The top loads an output
+# with up to 10.9 fF, and a BUFx6f drives 12 fF at 37 ps at SS_aged.
+set buffer_every_port 1
+set output_buffer BUFx6f_ASAP7_75t_R
 set clock_slew_repair 40        ;# ps on global routes; routed and extracted, a gated branch read 13 ps more
 set clock_max_skew 30           ;# the partition's share of the skew budget, OCV aside
 set hold_margin 10              ;# flat timing reads hold inside the partition up to 6 ps worse

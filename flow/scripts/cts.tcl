@@ -10,16 +10,31 @@ set dbu [$block getDbUnitsPerMicron]
 
 # PORT BUFFERS
 # Sign-off wants a buffer between every switching input and its logic, and
-# placement left some inputs straight on gates.
+# placement left some inputs straight on gates. A partition buffers every
+# port at its pin instead: the top then sees one small input pin, and each
+# output drives the top's wire from a cell sized for the load on it.
+proc pin_location {bterm} {
+  set box [$bterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
+    [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+}
+
+# Brackets stay out of the new names, which a SPEF reader would take for a bus index.
+proc port_base {name} {
+  return [string map {[ _ ] {}} $name]
+}
+
 set buffered 0
 foreach port [all_inputs -no_clocks] {
   set name [get_full_name $port]
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
-  if {$net eq "NULL"} {
+  # scan_en keeps the buffer tree that scan stitching built for it.
+  if {$net eq "NULL" || [$net isDoNotTouch]} {
     continue
   }
-  set direct 0
+  set direct [info exists buffer_every_port]
   foreach iterm [$net getITerms] {
     foreach cell [get_lib_cells */[[[$iterm getInst] getMaster] getName]] {
       if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
@@ -29,17 +44,34 @@ foreach port [all_inputs -no_clocks] {
     }
   }
   if {$direct} {
-    set box [$bterm getBBox]
-    # Brackets stay out of the new names, which a SPEF reader would take for a bus index.
-    set base [string map {[ _ ] {}} $name]
-    insert_buffer -buffer_cell $port_buffer -net [get_nets [escaped [$net getName]]] \
-      -buffer_name ${base}_port -net_name ${base}_port \
-      -location [list [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}] \
-        [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]]
+    set base [port_base $name]
+    set buffer [insert_buffer -buffer_cell $port_buffer -net [get_nets [escaped [$net getName]]] \
+      -buffer_name ${base}_port -net_name ${base}_port -location [pin_location $bterm]]
+    if {[info exists buffer_every_port]} {
+      set_dont_touch $buffer
+    }
     incr buffered
   }
 }
 puts "$buffered inputs buffered"
+
+if {[info exists buffer_every_port]} {
+  set buffered 0
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set base [port_base $name]
+    set buffer [insert_buffer -buffer_cell $output_buffer -net [get_nets [escaped [$net getName]]] \
+      -buffer_name ${base}_out -net_name ${base}_out -location [pin_location $bterm]]
+    set_dont_touch $buffer
+    incr buffered
+  }
+  puts "$buffered outputs buffered"
+}
 detailed_placement
 
 if {[info exists root_clock_gate]} {

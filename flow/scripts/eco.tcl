@@ -50,7 +50,8 @@ proc path_cells {path_end} {
       continue
     }
     set inst [get_cells -of_objects $pin]
-    if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [get_property $inst ref_name]]} {
+    if {[regexp {^(SDF|DFF|ICG|DHL|DLL)} [get_property $inst ref_name]]
+        || [[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch]} {
       continue
     }
     lappend cells $inst

@@ -27,7 +27,7 @@ set_case_analysis 0 [get_ports scan_in*]
 
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [all_outputs]
+set_load 12 [all_outputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl

@@ -25,7 +25,7 @@ set_case_analysis 1 [get_ports scan_en]
 
 # PORT ENVIRONMENT
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 4 [all_outputs]
+set_load 12 [all_outputs]
 
 # PORT BUDGETS
 source /opt/signoff/sdc.tcl
