@@ -63,6 +63,90 @@ proc pin_pattern {iterm} {
   return [escaped [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
+# REGISTER AND BLOCK ARRIVALS
+# Late arrivals at the slow corner: the mean over the level's own registers,
+# and the partitions' registers as a block's clock pin plus the middle of
+# the clock tree paths that its timing view gives.
+proc late_arrival {pin} {
+  with_output_to_variable text [list report_arrival -scene $::corner -digits 3 $pin]
+  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+    error "no rising arrival at [get_full_name $pin]: $text"
+  }
+  return $late
+}
+
+proc mean_register_arrival {{pattern *}} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set name [get_full_name [get_cells -of_objects $pin]]
+    if {![string match $pattern $name] || [[[[ord::get_db_block] findInst $name] getMaster] isBlock]} {
+      continue
+    }
+    set sum [expr {$sum + [late_arrival $pin]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no registers match $pattern"
+  }
+  return [expr {$sum / $count}]
+}
+
+# A view's clock tree path table, rise, at an input slew, interpolated.
+proc view_tree_path {library pin_name type slew} {
+  set input [open $library]
+  set text [read $input]
+  close $input
+  if {![regexp [string cat {pin\("} $pin_name {"\) \{(.*?)\n    \}}] $text -> pin_text]} {
+    error "no pin $pin_name in $library"
+  }
+  if {![regexp [string cat {timing_type : } $type {;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)}] \
+      $pin_text -> template values]} {
+    error "no $type on $pin_name in $library"
+  }
+  if {![regexp [string cat {lu_table_template\(} $template {\) \{\s*variable_1 : input_net_transition;\s*index_1\("([^"]+)"\)}] \
+      $text -> index]} {
+    error "no slew template $template in $library"
+  }
+  set index [split $index ,]
+  set values [split $values ,]
+  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+  set x0 [lindex $index [expr {$i - 1}]]
+  set x1 [lindex $index $i]
+  set y0 [lindex $values [expr {$i - 1}]]
+  set y1 [lindex $values $i]
+  return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+proc block_register_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach end [trunk_end_pins] {
+    set master [[$end getInst] getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set library [lsearch -inline -glob $::env(PNR_BLOCK_LIBS) "*/[$master getName]_$::corner.lib"]
+    if {$library eq ""} {
+      error "no timing view of [$master getName] at $::corner"
+    }
+    set pin [get_pins [pin_pattern $end]]
+    set slew [get_property $pin slew_max]
+    if {$slew <= 1.0 || $slew > 80.0} {
+      error "unlikely slew $slew at [get_full_name $pin]"
+    }
+    set pin_name [[$end getMTerm] getName]
+    set inside [expr {([view_tree_path $library $pin_name min_clock_tree_path $slew] \
+      + [view_tree_path $library $pin_name max_clock_tree_path $slew]) / 2}]
+    set sum [expr {$sum + [late_arrival $pin] + $inside}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no block clock pins on the trunk"
+  }
+  return [expr {$sum / $count}]
+}
+
 # CLOCK REPORT
 # Latency and skew at both corners, the arrival at the trunk's ends and the
 # largest slew on a clock pin. The trunk's wire by layer goes to the log.
@@ -102,6 +186,18 @@ proc report_clock_tree {name} {
     }
   }
   puts $report [format "largest clock pin slew %.1f at %s" $worst $worst_pin]
+
+  # The port budgets count from the mean arrival, so the port registers
+  # should stand near it.
+  if {[info exists ::port_register_groups]} {
+    set mean [mean_register_arrival]
+    puts $report [format "mean register arrival %.1f ps at %s, partitions' registers %.1f ps" \
+      $mean $::corner [block_register_arrival]]
+    foreach pattern $::port_register_groups {
+      set group [mean_register_arrival $pattern]
+      puts $report [format "port registers %s: mean arrival %.1f ps, %+.1f ps from the mean" $pattern $group [expr {$group - $mean}]]
+    }
+  }
 
   set trunk [clock_trunk_nets]
   puts $report "trunk nets: $trunk"

@@ -149,12 +149,20 @@ foreach end [trunk_end_pins] {
 
 # REGISTER BRANCH DELAY
 # The tree builder balances a level's own registers against the shortest
-# clock path of a block's timing view. At the top that put the top's
-# registers some 50 ps ahead of the partitions' registers and broke the
-# flat skew budget, so each branch that leaves the trunk for them starts
-# with a short chain of buffers.
+# clock path of a block's timing view, which leaves the top's registers
+# ahead of the partitions' registers. Each branch that leaves the trunk for
+# them gets as many delay cells as bring their mean arrival nearest the
+# middle of the partitions' registers, as the views give it. A trial stage,
+# taken back, measures what one stage adds.
+proc delay_register_branches {entries cell} {
+  foreach pin $entries {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
+      -buffer_name branch_delay -net_name branch_delay
+  }
+  estimate_parasitics -placement
+}
+
 if {[info exists register_branch_delay]} {
-  lassign $register_branch_delay delay_cell delay_count
   set trunk [clock_trunk_nets]
   set entries {}
   foreach name $trunk {
@@ -175,13 +183,25 @@ if {[info exists register_branch_delay]} {
       }
     }
   }
-  foreach pin $entries {
-    for {set stage 0} {$stage < $delay_count} {incr stage} {
-      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
-        -buffer_name branch_delay -net_name branch_delay
-    }
+  estimate_parasitics -placement
+  set target [block_register_arrival]
+  set before [mean_register_arrival]
+  begin_trial
+  delay_register_branches $entries $register_branch_delay
+  set stage_delay [expr {[mean_register_arrival] - $before}]
+  end_trial -undo
+  if {$stage_delay <= 1.0} {
+    error [format "a stage of %s adds %.1f ps" $register_branch_delay $stage_delay]
   }
-  puts "[llength $entries] register branches delayed by $delay_count $delay_cell"
+  set stages [expr {max(0, round(($target - $before) / $stage_delay))}]
+  if {$stages > 6} {
+    error [format "%d stages asked to reach %.1f ps from %.1f ps" $stages $target $before]
+  }
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    delay_register_branches $entries $register_branch_delay
+  }
+  puts [format "register branches: %d entries, %d stages of %s (%.1f ps each), mean register arrival %.1f -> %.1f ps, partitions' registers %.1f ps" \
+    [llength $entries] $stages $register_branch_delay $stage_delay $before [mean_register_arrival] $target]
   detailed_placement
 }
 
