@@ -160,29 +160,139 @@ and with every channel disabled, is in the sign-off power run record.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of each level, ``lacework`` and
-``channel``, into ``build/handoff/LEVEL/``. The sign-off reports of each
-level are in ``build/signoff/LEVEL/``.
+``make handoff`` writes the views of both levels, ``lacework`` and
+``channel``, into ``build/handoff/LEVEL/`` from the routed databases. It then
+runs the view check below and, once that passes, lists every file in
+``build/handoff/manifest.toml`` with its size, SHA-256, the stage and script
+that wrote it, and the commit (marked ``-dirty`` when the work tree had
+changes). Routed databases copied in from another build keep that build's
+commit and uncommitted diff in ``build/layout_source/``, and the manifest's
+``[layout]`` table names them. Every session runs on one thread, and
+``make -j 4 handoff`` took 33 s, 11 s at most a session. The sign-off reports
+of each level are in ``build/signoff/LEVEL/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 30 10 60
 
-   * - view
-     - content
-   * - GDS
-     - the merged layout of the level
-   * - LEF
-     - the abstract, with pins, blockages and supply straps
-   * - Liberty
-     - one view for each corner: SS_aged for setup, FF for hold, TT for
-       power
-   * - netlist
-     - the final routed Verilog netlist
-   * - SPEF
-     - parasitics extracted from the final layout
-   * - SDC
-     - one for each mode, functional and shift
+   * - file
+     - format
+     - written by
+   * - ``LEVEL.gds``
+     - GDSII
+     - the final stage (``flow/scripts/finish.tcl``), already merged with
+       the kit's cells and, at the top, with the partition's GDS
+   * - ``LEVEL.lef``
+     - LEF
+     - the final stage: pins, every layer in use blocked over the block, and
+       the supply pins on M7 (partition) or M9 (top)
+   * - ``LEVEL_SS_aged.lib``, ``_TT.lib``, ``_FF.lib``
+     - Liberty
+     - ``flow/scripts/abstract.tcl``, one session per corner with that
+       corner's libraries alone, on the extracted wires, from the functional
+       SDC without its driving cells (SS_aged for setup, FF for hold, TT for
+       power)
+   * - ``LEVEL.v``
+     - Verilog
+     - ``flow/scripts/handoff_netlist.tcl``: the final netlist without
+       fillers and taps
+   * - ``LEVEL_physical.v``
+     - Verilog
+     - the same session: every cell, fillers and taps included, with the
+       supply connections
+   * - ``LEVEL.spef``
+     - SPEF
+     - the final stage's extraction
+   * - ``LEVEL_func_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``
+     - SDC
+     - ``flow/scripts/handoff_sdc.tcl``, one file per mode and corner, with
+       the port budgets as numbers
+   * - ``manifest.toml``
+     - TOML
+     - ``flow/handoff/manifest.py``
+
+The flow's GDS needs no further merge. Read back in KLayout, the top's GDS
+has 304 cells, the ``channel`` cell among them, and only the three SRAM
+abstracts are empty (see Open items).
+
+The project's SDC count the port budgets from the routed tree's mean clock
+arrival, through a helper of the sign-off command that names a reference
+register. The hand-off SDC are written from the routed database with its
+SPEF and give each budget as a plain number from the ideal clock edge. The
+reference register's late arrival is added to an input's maximum delay and
+taken from an output's minimum delay, and its early arrival is added to an
+input's minimum delay and taken from an output's maximum delay. The arrival
+differs by corner (418.2 ps late at SS_aged and 253.6 ps at FF on the top's
+``core_clk``), so each corner has its own file. Library names are written as
+``*/CELL``. Each of the 12 files was read once, outside the check, with the
+level's hand-off netlist and that corner's libraries in a plain OpenSTA
+session, without errors.
+
+The Liberty views carry no derate. The SDC's 5% derates apply to them as to
+any cell, as at the top, which times the partition's views the same way.
+
+View check
+~~~~~~~~~~
+
+``make handoff-check`` reads the top's LEF and Liberty into a fresh session,
+instantiates ``lacework`` in a wrapper that brings out every signal pin of
+the LEF, and times it under the resolved functional SDC of the same corner.
+It compares the arrival and the required time at every port, early and late,
+rise and fall, with those of the routed top (its database, SPEF, the
+partitions' views and its own SDC) at SS_aged and FF. The check fails on a
+port missing from either side, a time on one side only, a report line that
+does not parse, a difference over 3 ps, a Liberty view without ``VDD`` and
+``VSS`` or without arcs from ``core_clk`` and ``fabric_clk``, and a LEF whose
+supply pins are not on M9. The tolerance is twice the largest difference
+seen, which comes from the tables' interpolation and from pins that the view
+takes as lumped loads where the routed ports see RC wires.
+
+Two differences are known and are reported rather than judged:
+
+- The view has no clock path in common with the reference registers, so
+  it gets none of the routed top's credit for such paths. The routed top
+  is therefore compared with that credit off. The view reads up to 37.5 ps
+  more pessimistic on an output (``wbo_i[0]``, hold at SS_aged).
+- ``core_rst_n`` is bound by ``set_max_delay -ignore_clock_latency``, and
+  the view's arc includes the clock latency that the bound ignores. Its
+  required time reads 73.3 ps later in the view at SS_aged and 46.5 ps at
+  FF, so the chip must not take the view's slack on that port.
+
+``make handoff`` also runs the check on a copy of the SS_aged view without
+the setup arc of ``hwdata[7]`` (``tests/layout/drop_arc.py``), and requires
+it to fail with that port's required time on one side only.
+
+The figures below come from ``make -j 4 handoff`` at b8b0b87, on routed
+databases laid out from 9f7c2ea with uncommitted changes to the floorplan
+scripts (the frozen outline).
+
+.. list-table:: View check of the top
+
+   :header-rows: 1
+
+   * - corner
+     - ports
+     - times compared
+     - worst difference
+     - result
+   * - SS_aged
+     - 234 (37 untimed in both: ``scan_en``, ``scan_in``)
+     - 1,414
+     - +1.45 ps (``scan_out[18]`` arrival)
+     - pass
+   * - FF
+     - 234
+     - 1,414
+     - +0.73 ps (``scan_out[21]`` arrival)
+     - pass
+   * - SS_aged, setup arc of ``hwdata[7]`` removed
+     - 234
+     -
+     -
+     - fails, as it must
+
+The check covers the top's functional views. The partition's views, the
+shift-mode SDC and the TT corner are written the same way but not compared.
 
 The aging script that makes the SS_aged libraries from the installed SS
 libraries travels with the repository, and make runs it.
