@@ -38,6 +38,9 @@ while {[gets $input line] >= 0} {
   set line [regsub -all {get_lib_cells \{[^/\}]+/} $line "get_lib_cells \{*/"]
   if {![regexp {^(set_(?:input|output)_delay) (\S+) (.*) -reference_pin \[get_pins \{([^\}]+)\}\](.*)$} \
           $line -> command delay before pin after]} {
+    if {[string match *-reference_pin* $line]} {
+      error "reference pin left in: $line"
+    }
     puts $output $line
     continue
   }
