@@ -72,7 +72,8 @@ place: $(PLACE_RESULTS)
 
 # SIGN-OFF
 # A whole run of the partition takes most of the machine's memory, so it runs on four cores,
-# and the top's on eight. Both add their rows to runs/signoff.csv.
+# and the top's on eight. Both add their rows to runs/signoff.csv. SIGNOFF_FLAGS=--release
+# holds them to the release bars, where nothing may be open.
 # The project's own checks follow, each with its faulty case; a failure of
 # either part fails the target once both have run.
 OWN_CHECKS := floorplan-check scan-check reset-check vt-check equivalence bump-sources-check \
@@ -81,8 +82,8 @@ OWN_CHECKS := floorplan-check scan-check reset-check vt-check equivalence bump-s
 signoff: $(SIGNOFF_INPUTS)
 	@test -n "$(SIGNOFF_INPUTS)" || { echo "signoff: the layout stages are not defined"; exit 1; }
 	status=0; \
-	signoff run -j 4 --record signoff/channel.toml || status=1; \
-	signoff run -j 8 --record signoff/lacework.toml || status=1; \
+	signoff run -j 4 --record $(SIGNOFF_FLAGS) signoff/channel.toml || status=1; \
+	signoff run -j 8 --record $(SIGNOFF_FLAGS) signoff/lacework.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
