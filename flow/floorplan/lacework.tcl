@@ -75,7 +75,11 @@ set clock_gate_strong ICGx8DC_ASAP7_75t_SL
 set port_buffer BUFx4_ASAP7_75t_R   ;# between an input and its logic, where placement left none
 set clock_slew_repair 40        ;# ps on global routes; routed and extracted, a gated branch read 13 ps more
 set clock_max_skew 30
-set register_branch_delay BUFx12f_ASAP7_75t_SL   ;# delay stages ahead of the top's own registers
+# Delay stages ahead of the top's own registers, aimed 14 ps past the
+# partitions' registers: routed and extracted, the register tree of the
+# top came out 21 ps faster than its placement estimate, the trunk to the
+# partitions 7 ps faster, and the views' paths are extracted already.
+set register_branch_delay {BUFx12f_ASAP7_75t_SL 14}
 set port_register_groups {u_input.* u_combiner.*}   ;# reported against the mean arrival
 set hold_margin 10
 

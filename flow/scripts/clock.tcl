@@ -64,26 +64,27 @@ proc pin_pattern {iterm} {
 }
 
 # REGISTER AND BLOCK ARRIVALS
-# Late arrivals at the slow corner: the mean over the level's own registers,
-# and the partitions' registers as a block's clock pin plus the middle of
-# the clock tree paths that its timing view gives.
-proc late_arrival {pin} {
-  with_output_to_variable text [list report_arrival -scene $::corner -digits 3 $pin]
-  if {![regexp {\(\S+ \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    error "no rising arrival at [get_full_name $pin]: $text"
+# Late arrivals at a corner: the mean over the level's own registers, and
+# the partitions' registers as a block's clock pin plus the middle of the
+# clock tree paths that its timing view at that corner gives.
+proc late_arrival {pin clock scene} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
+  if {![regexp [string cat {\(} $clock { \^\) r [-0-9.]+:([-0-9.]+)}] $text -> late]} {
+    error "no rising arrival of $clock at [get_full_name $pin]: $text"
   }
   return $late
 }
 
-proc mean_register_arrival {{pattern *}} {
+# Registers of the trunk's clock alone, as the port budgets count them.
+proc mean_register_arrival {scene {pattern *}} {
   set sum 0.0
   set count 0
-  foreach pin [all_registers -edge_triggered -clock_pins] {
+  foreach pin [all_registers -clock $::clock_port -edge_triggered -clock_pins] {
     set name [get_full_name [get_cells -of_objects $pin]]
     if {![string match $pattern $name] || [[[[ord::get_db_block] findInst $name] getMaster] isBlock]} {
       continue
     }
-    set sum [expr {$sum + [late_arrival $pin]}]
+    set sum [expr {$sum + [late_arrival $pin $::clock_port $scene]}]
     incr count
   }
   if {$count == 0} {
@@ -118,7 +119,7 @@ proc view_tree_path {library pin_name type slew} {
   return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
 
-proc block_register_arrival {} {
+proc block_register_arrival {scene} {
   set sum 0.0
   set count 0
   foreach end [trunk_end_pins] {
@@ -126,9 +127,10 @@ proc block_register_arrival {} {
     if {![$master isBlock]} {
       continue
     }
-    set library [lsearch -inline -glob $::env(PNR_BLOCK_LIBS) "*/[$master getName]_$::corner.lib"]
+    set views [concat $::env(PNR_BLOCK_LIBS) [env_or PNR_HOLD_BLOCK_LIBS ""]]
+    set library [lsearch -inline -glob $views "*/[$master getName]_$scene.lib"]
     if {$library eq ""} {
-      error "no timing view of [$master getName] at $::corner"
+      error "no timing view of [$master getName] at $scene"
     }
     set pin [get_pins [pin_pattern $end]]
     set slew [get_property $pin slew_max]
@@ -138,7 +140,7 @@ proc block_register_arrival {} {
     set pin_name [[$end getMTerm] getName]
     set inside [expr {([view_tree_path $library $pin_name min_clock_tree_path $slew] \
       + [view_tree_path $library $pin_name max_clock_tree_path $slew]) / 2}]
-    set sum [expr {$sum + [late_arrival $pin] + $inside}]
+    set sum [expr {$sum + [late_arrival $pin $::clock_port $scene] + $inside}]
     incr count
   }
   if {$count == 0} {
@@ -190,12 +192,15 @@ proc report_clock_tree {name} {
   # The port budgets count from the mean arrival, so the port registers
   # should stand near it.
   if {[info exists ::port_register_groups]} {
-    set mean [mean_register_arrival]
-    puts $report [format "mean register arrival %.1f ps at %s, partitions' registers %.1f ps" \
-      $mean $::corner [block_register_arrival]]
-    foreach pattern $::port_register_groups {
-      set group [mean_register_arrival $pattern]
-      puts $report [format "port registers %s: mean arrival %.1f ps, %+.1f ps from the mean" $pattern $group [expr {$group - $mean}]]
+    foreach scene [list $::corner $::hold_corner] {
+      set mean [mean_register_arrival $scene]
+      puts $report [format "mean register arrival %.1f ps at %s, partitions' registers %.1f ps" \
+        $mean $scene [block_register_arrival $scene]]
+      foreach pattern $::port_register_groups {
+        set group [mean_register_arrival $scene $pattern]
+        puts $report [format "port registers %s: mean arrival %.1f ps at %s, %+.1f ps from the mean" \
+          $pattern $group $scene [expr {$group - $mean}]]
+      }
     }
   }
 

@@ -152,8 +152,9 @@ foreach end [trunk_end_pins] {
 # clock path of a block's timing view, which leaves the top's registers
 # ahead of the partitions' registers. Each branch that leaves the trunk for
 # them gets as many delay cells as bring their mean arrival nearest the
-# middle of the partitions' registers, as the views give it. A trial stage,
-# taken back, measures what one stage adds.
+# middle of the partitions' registers, as the views give it, plus an aim
+# for what routing takes off the register tree's estimate more than off
+# the trunk's. A trial stage, taken back, measures what one stage adds.
 proc delay_register_branches {entries cell} {
   foreach pin $entries {
     insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] \
@@ -183,25 +184,26 @@ if {[info exists register_branch_delay]} {
       }
     }
   }
+  lassign $register_branch_delay delay_cell aim
   estimate_parasitics -placement
-  set target [block_register_arrival]
-  set before [mean_register_arrival]
+  set target [expr {[block_register_arrival $corner] + $aim}]
+  set before [mean_register_arrival $corner]
   begin_trial
-  delay_register_branches $entries $register_branch_delay
-  set stage_delay [expr {[mean_register_arrival] - $before}]
+  delay_register_branches $entries $delay_cell
+  set stage_delay [expr {[mean_register_arrival $corner] - $before}]
   end_trial -undo
   if {$stage_delay <= 1.0} {
-    error [format "a stage of %s adds %.1f ps" $register_branch_delay $stage_delay]
+    error [format "a stage of %s adds %.1f ps" $delay_cell $stage_delay]
   }
   set stages [expr {max(0, round(($target - $before) / $stage_delay))}]
   if {$stages > 6} {
     error [format "%d stages asked to reach %.1f ps from %.1f ps" $stages $target $before]
   }
   for {set stage 0} {$stage < $stages} {incr stage} {
-    delay_register_branches $entries $register_branch_delay
+    delay_register_branches $entries $delay_cell
   }
-  puts [format "register branches: %d entries, %d stages of %s (%.1f ps each), mean register arrival %.1f -> %.1f ps, partitions' registers %.1f ps" \
-    [llength $entries] $stages $register_branch_delay $stage_delay $before [mean_register_arrival] $target]
+  puts [format "register branches: %d entries, %d stages of %s (%.1f ps each), mean register arrival %.1f -> %.1f ps, aim %.1f ps (partitions' registers and %.1f ps)" \
+    [llength $entries] $stages $delay_cell $stage_delay $before [mean_register_arrival $corner] $target $aim]
   detailed_placement
 }
 
