@@ -98,46 +98,46 @@ setup uncertainty of 20 ps on ``core_clk`` and 60 ps on ``fabric_clk``, and
 port is timed as driven by a ``BUFx4_ASAP7_75t_R``, and every clock pin
 inside is held to 50 ps of transition at SS_aged.
 
-Insertion delay from the clock pin, with the 5% derates:
+Insertion delay from the clock pin, with the 5% derates, on the layouts of
+b50f618 (the top's final clock report and the flat layout check):
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 14 40 28
+   :widths: 18 14 50 18
 
    * - clock
      - corner
      - registers
-     - run
+     - source
    * - ``core_clk``
      - SS_aged
-     - top 353.6 to 437.3 ps, partitions 377.9 to 463.5 ps
-     - layout checks
+     - top 383.4 to 413.3 ps (mean 395.9 ps), partitions' latest 437.3 ps
+     - clock report, flat check
    * - ``core_clk``
      - FF
-     - latest register 286.8 ps
-     - layout checks
+     - top 231.8 to 249.3 ps (mean 240.1 ps), partitions' latest 270.2 ps
+     - clock report, flat check
    * - ``fabric_clk``
      - SS_aged
-     - 71.1 to 93.1 ps
-     - reference build, top's final clock report
+     - 80.2 to 91.5 ps
+     - clock report
    * - ``fabric_clk``
      - FF
-     - 41.2 to 57.3 ps
-     - reference build, top's final clock report
+     - 44.9 to 50.8 ps
+     - clock report
 
 Insertion at TT was not measured. The partitions' clock pins are reached
-104 to 122 ps after ``core_clk`` at SS_aged and 66 to 77 ps at FF
-(reference build, trunk ends).
+101 to 118 ps after ``core_clk`` at SS_aged and 62 to 73 ps at FF, and
+their views put the partitions' registers 289 to 325 ps behind the pin at
+SS_aged. Flat skew is 94.7 ps at SS_aged and 61.0 ps at FF.
 
 The port budgets count from the mean clock arrival at the block's own
-registers, not from the clock pin. The chip's tree must therefore clock the
-registers of the front end and the crest-factor block at that arrival,
-which at SS_aged lies among the top's registers, 353.6 to 437.3 ps after
-the ``core_clk`` pin (about 400 ps), and at FF at most 264.1 ps after it
-(reference build, top's final clock report). Its root must stand far
-enough upstream of the south pin to give the block's pin that lead, so the
-pin is best taken as an early branch of the chip's tree. ``fabric_clk``
-needs a lead of about 80 ps on the bus fabric's registers in the same way.
+``core_clk`` registers, not from the clock pin: 395.9 ps at SS_aged and
+240.1 ps at FF. The chip's tree must therefore clock the registers of the
+front end and the crest-factor block at that arrival, so the block's pin
+is best taken as an early branch of the chip's tree, about 400 ps ahead of
+the neighbours' registers at SS_aged. ``fabric_clk`` needs a lead of about
+85 ps on the bus fabric's registers in the same way.
 
 Resets
 ------
@@ -203,8 +203,10 @@ input of the next block's buffer and about 50 um of wire. A heavier load or
 a weaker driver needs the block timed again. ``core_rst_n`` is bounded to
 one core period from its pin and has no hold check. ``scan_en`` is constant
 in each mode and is not timed as a switching input. The partition's own
-views assume 4 fF on each of its outputs and 450 ps of each core period on
-the top's side of every port (*Lacework-ICS constraints*, section Partition
+views assume 12 fF on each of its outputs, the worst load that the top's
+routed database puts on one with a tenth in hand, a ``BUFx6f_ASAP7_75t_R``
+at each output pin and a ``BUFx4_ASAP7_75t_R`` at each input pin, and 450 ps
+of each core period on the top's side of every port (*Lacework-ICS constraints*, section Partition
 port budgets).
 
 AHB-Lite slave
@@ -463,7 +465,6 @@ databases laid out from 9f7c2ea with uncommitted changes to the floorplan
 scripts (the frozen outline).
 
 .. list-table:: View check of the top
-
    :header-rows: 1
 
    * - corner
@@ -623,13 +624,6 @@ Known limits
        - 23 of 30 caught (76.7% against 85%); the seven survivors are
          judged unable to change a port in legal use, and the last is
          proved equivalent
-     * - slew, functional mode, SS_aged
-       - 80.6 ps against 80 ps on two pins of the net from
-         ``u_channel3/reg_rdata[19]``, which the partition drives through
-         3.2 fF of its own wire with no buffer; the cure is an output
-         buffer in the partition
-     * - slew, shift mode, SS_aged
-       - the same net, 0.6 ps over
 
 - SRAMs. They are the kit's abstract memories, with typical-only timing and
   power and no layout in the GDS. Their timing and power figures are
