@@ -5,6 +5,7 @@ package bench_pkg;
   localparam int OUT_EXACT = 1;
   localparam int OUT_NONE = 2;         // sent in core reset, no output is due
   localparam int OUT_MAYBE = 3;        // sent as a core reset comes, taken or not
+  localparam int OUT_DROP = 4;         // sent just after the core reset's release, must be dropped
 
   // EXPECTED RESPONSES
   localparam int RESP_OKAY = 0;
@@ -31,10 +32,12 @@ package bench_pkg;
     int wbo_i;
     int wbo_q;
     int mode;
+    int release_edge;                  // core edge after core_rst_n rises at which the design samples it, or 0
     longint sent;
 
     function new();
       sent = -1;
+      release_edge = 0;
     endfunction
   endclass
 
@@ -159,6 +162,7 @@ package bench_pkg;
       string line;
       string kind;
       int gate;
+      int release_edge;
       file = $fopen(path, "r");
       if (file == 0) begin
         $display("BENCH FAIL cannot open %s", path);
@@ -167,6 +171,7 @@ package bench_pkg;
       end
       name = path;
       gate = -1;
+      release_edge = 0;
       line_number = 0;
       while ($fgets(line, file) > 0) begin
         line_number++;
@@ -182,8 +187,15 @@ package bench_pkg;
               complain(line_number, line);
             end
             entry.gate = gate;
+            entry.release_edge = release_edge;
             gate = -1;
+            release_edge = 0;
             strobes.push_back(entry);
+          end
+          "H": begin
+            if ($sscanf(line, "H %d", release_edge) != 1 || release_edge < 1) begin
+              complain(line_number, line);
+            end
           end
           "G": begin
             if ($sscanf(line, "G %d", gate) != 1) begin

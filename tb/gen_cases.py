@@ -40,7 +40,7 @@ TAP_INJECT = 0x403
 CTRL_RESET = 0x110
 
 # BENCH CODES
-OUT_FREE, OUT_EXACT, OUT_NONE, OUT_MAYBE = 0, 1, 2, 3
+OUT_FREE, OUT_EXACT, OUT_NONE, OUT_MAYBE, OUT_DROP = 0, 1, 2, 3, 4
 OKAY, ERROR, CUT = 0, 1, 3
 FULL = 0xFFFF_FFFF
 
@@ -53,6 +53,9 @@ ECHO_DELAY = 41                  # strobes, for a round trip of a whole number o
 FABRIC_NS = 2.5
 FABRIC_PS = 1250                 # half periods of the fabric clock
 FAST_FABRIC_PS = 600
+# CTRL writes of the fabric_reset run: mu, fabric cycles from the wait to the
+# write, and cycles added to the gap of the strobe two ahead of the period's
+CTRL_TIMING = ((1, 6, -1), (11, 7, 1))
 CORE_NS = 0.6896
 
 
@@ -109,6 +112,7 @@ class Case:
         self.fabric = []
         self.strobes = []
         self.gate = None
+        self.release = None
         self.ops = 0
         self.marks = 0
         self.model = Lacework(lanes=LANES)
@@ -155,9 +159,21 @@ class Case:
         self.actions.clear()
 
     def strobe_line(self, gap, wbi, wbo, mode):
-        gate = self.gate
-        self.gate = None
-        self.strobes.append((gap, int(wbi[0]), int(wbi[1]), int(wbo[0]), int(wbo[1]), mode, gate))
+        gate, release = self.gate, self.release
+        self.gate = self.release = None
+        self.strobes.append((gap, int(wbi[0]), int(wbi[1]), int(wbo[0]), int(wbo[1]), mode, gate, release))
+
+    def after_release(self, edge, source=None):
+        """A strobe that the design samples at the given core clock edge after core_rst_n rises (1 for the
+        first edge). In the first two it must be dropped; from the fourth on it is taken, with the model."""
+        if edge in (1, 2):
+            self.release = edge
+            self.idle_strobes(1, mode=OUT_DROP, gap=0)
+        elif edge >= 4:
+            self.release = edge
+            self.traffic(source, gaps=(0,))
+        else:
+            raise ValueError(f"{self.name}: a strobe at edge 3 after the core reset may or may not be taken")
 
     @property
     def sent(self):
@@ -409,9 +425,11 @@ def generate(name, build, out):
                 if entry[5] == OUT_EXACT and entry[3:5] != other[3:5]:
                     lines.append(f"O {number} {g} {other[3]} {other[4]}")
 
-    for gap, wbi_i, wbi_q, wbo_i, wbo_q, mode, gate in nominal.strobes:
+    for gap, wbi_i, wbi_q, wbo_i, wbo_q, mode, gate, release in nominal.strobes:
         if gate is not None:
             lines.append(f"G {gate}")
+        if release is not None:
+            lines.append(f"H {release}")
         lines.append(f"S {gap} {wbi_i} {wbi_q} {wbo_i} {wbo_q} {mode}")
 
     path = out / f"{name}.txt"
@@ -470,6 +488,12 @@ def spread_taps(k, rng, scale):
 def buffered_taps(channels):
     """Taps 0 to 4 of every lane, which the lanes also hold in their prefetch buffers."""
     return [(k, lane, index) for k in channels for lane in range(LANES) for index in range(5)]
+
+
+def check_buffered(case, channels):
+    """Read back taps 0 to 4 of every lane, which the lanes hold in their prefetch buffers."""
+    for k, lane, index in buffered_taps(channels):
+        case.check_tap(k, lane, index)
 
 
 def first_nonzero(model, k, name="x"):
@@ -576,10 +600,15 @@ def build_core_reset(case):
     case.idle_strobes(3, mode=OUT_MAYBE)
     case.gate = case.mark()
     case.idle_strobes(2)
+    # Strobes at the first and second core edges after the release are
+    # dropped, and one at the fourth is the new strobe 0 (R3-7)
+    case.after_release(1)
+    case.after_release(2)
+    case.new_model()
+    case.after_release(4, source.take(1))
     case.delay(40)
     case.reset("core", 1)
     case.delay(10)
-    case.new_model()
     case.read(CHAN_EN, 0, bound="c")
     case.read(STATUS, 0, bound="c")
     enable = case.enable_idle(0x2, settle=False)
@@ -615,6 +644,8 @@ def build_fabric_reset(case):
         case.write_tap(1, lane, index + 1, word)
     for index in (10, 11, 12):
         case.write_tap(1, LAST, index, tap(0, 1, 100 + index, 1000 * index, -1000 * index))
+    # An adapting tap of three samples, whose updates show when CTRL changes mu
+    case.write_tap(0, 0, 2, tap(1, 0, 2, 0, 0))
     for k in (0, 1):
         case.set_ctrl(k, 11, True)
     case.echo = scene.Echo(gain=0.3 * np.exp(1.1j), delay=ECHO_DELAY)
@@ -648,7 +679,27 @@ def build_fabric_reset(case):
     case.reset("fabric", 1)
     case.read(channel_addr(2, CTRL), 0x005)
     case.traffic(source.take(120))
+
+    # CTRL writes to an adapting channel in traffic (R3-6). The first lands
+    # in the cycle of a tick, the second a cycle after one: each strobe ahead
+    # of the period's strobe is held one cycle longer or shorter to place the
+    # tick against the write, whose crossing the fabric clock's phase sets.
+    # The bench holds each to the interface's window, not to a cycle.
+    case.source = source
+    for mu, lead, late in CTRL_TIMING:
+        start = case.t + 20 + (3 - case.t) % 4
+        case.traffic(source.take(case.strobe_of(start) - case.sent), gaps=(23,))
+        case.wait_strobes(case.sent)
+        case.delay(lead)
+        op = case.write(channel_addr(0, CTRL), 0x100 | mu, bound="c")
+        case.choose(op, "C", case.period_candidates(case.sent, before=0, after=16),
+                    lambda model, mu=mu: model.set_ctrl(0, mu=mu, adapt=True))
+        case.traffic(source.take(1), gaps=(23 + late,))
+        case.traffic(source.take(12), gaps=(23,))
+    case.traffic(source.take(40))
     case.stop_traffic()
+    case.read(channel_addr(0, CTRL), 0x100 | CTRL_TIMING[-1][0], bound="c")
+    case.check_tap(0, 0, 2)
 
     old = case.model.read_tap(1, LAST, 11)
     op = case.read(tap_addr(1, LAST, 11), bound="i")
@@ -866,10 +917,22 @@ def build_tap_access(case):
     op = case.write(tap_addr(0, 0, 10, True), tap_hi(committed), bound="s")
     case.choose(op, "P", case.period_candidates(start, before=4, after=12),
                 lambda model: model.write_tap(0, 0, 10, **committed))
+
+    # Commits to buffered taps (0 to 4) during traffic reach the next period
+    # only because the write is forwarded into the lane's buffer (R3-3)
+    for lane, index, word in ((0, 0, tap(1, 0, 4, 60000, -45000)), (0, 4, tap(1, 0, 2, -50000, 70000))):
+        start += 100
+        case.ahead(start)
+        case.write(tap_addr(0, lane, index), tap_lo(word), bound="i")
+        op = case.write(tap_addr(0, lane, index, True), tap_hi(word), bound="s")
+        case.choose(op, "P", case.period_candidates(start, before=4, after=8),
+                    lambda model, lane=lane, index=index, word=word: model.write_tap(0, lane, index, **word))
     case.traffic(source.take(240))
     case.stop_traffic()
     case.check_tap(0, 0, 10)
     case.check_tap(0, 0, 5)
+    case.check_tap(0, 0, 0)
+    case.check_tap(0, 0, 4)
 
 
 def build_overrun(case):
@@ -925,6 +988,7 @@ def build_overrun(case):
     for k in (0, 1):
         case.read(channel_addr(k, DROPS), 0, bound="c")
     case.read(IRQ_PENDING, 0, bound="f")
+    check_buffered(case, (0,))
 
 
 def build_saturation(case):
@@ -1151,6 +1215,9 @@ def build_tones(case):
     case.resume()
     case.traffic(source.take(4 * (words + 8)))
     case.stop_traffic()
+    # Taps that were never written read as the inactive zero word that the
+    # initialization wrote into the buffer and the memory
+    check_buffered(case, (1,))
     case.enable_idle(0x0, started=(1,), settle=False)
 
     y = case.model.trace(1, "y")
@@ -1203,7 +1270,7 @@ def configure_cubic(target, empty, crossterm_tap, echo_tap, gain, coef_i, coef_q
 
 
 def build_cubic_echo(case):
-    converge, measure = 300, 128
+    converge, measure, crossterm = 300, 128, 320
     empty = 0
     case.preamble()
     enable = case.enable_idle(0xF, settle=False)
@@ -1229,6 +1296,25 @@ def build_cubic_echo(case):
     case.resume()
     case.traffic(source.take(4 * (measure + 8)))
     case.stop_traffic()
+
+    # Channel 1 then takes a cross-term tap of three samples at large fixed
+    # weights, so that an error of one LSB in c_1 moves e_1 by some 12 LSB and
+    # an error in the carry-save bits of channel 1's cross-term reaches wbo
+    # (the run crossterm_large of 70d49ed, folded in here).
+    held = case.model.trace(1, "e")
+    large = 200000
+    case.write_tap(1, 0, 1, tap(1, 1, 2, large, -large))
+    case.set_ctrl(1, 12, False)
+    case.resume()
+    case.traffic(source.take(4 * crossterm))
+    case.stop_traffic()
+    e_1 = case.model.trace(1, "e")[len(held):, 1:]
+    c_1 = case.model.trace(1, "c_f")[-crossterm:, 1:]
+    if ((e_1 == 32767) | (e_1 == -32768)).any():
+        raise ValueError("cubic_echo: e of channel 1 reaches its rails under the large cross-term tap")
+    if np.sqrt(np.mean((c_1.astype(float) * large / (1 << 14)) ** 2)) < 1000.0:
+        raise ValueError("cubic_echo: channel 1's cross-term estimate is too small")
+    check_buffered(case, range(CHANNELS))
     case.enable_idle(0x0, started=range(CHANNELS), settle=False)
 
     y = case.model.trace(empty, "y")

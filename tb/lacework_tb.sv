@@ -12,6 +12,8 @@ module lacework_tb;
   localparam int START_SLACK = 64;     // CHAN_EN register to the partition's clear, core cycles
   localparam int RESPONSE_TIMEOUT = 1000;
   localparam int SLOT_STROBES = 6;     // strobes that can come between a period's input and its slot
+  localparam int SLOT_START = 72;      // a period's first slot (T+72) is at least this long after its strobe
+  localparam int CTRL_LEAD = 64;       // e(n) at T+71 goes to the upconverter by strobe 4n + 8, less input stages
   localparam int OTHER_WAITS = 2;      // wait states of the stand-in for a second slave
 
   // CLOCKS AND RESETS
@@ -149,6 +151,7 @@ module lacework_tb;
   longint reference_cycle = 0;
   int since_reset = 0;                 // the design's strobe index t
   int core_low_edges = 0;
+  int core_high_edges = 0;             // core edges since core_rst_n rose, this one included
   int expect_queue[$];
   int latency = -1;
   bit alive[];
@@ -176,14 +179,27 @@ module lacework_tb;
     return count;
   endfunction
 
+  // A strobe tied to the core reset's release is driven in the cycle before
+  // the edge named, and at the release itself for the first edge.
   task automatic send_strobe();
     strobe_entry entry = cases.strobes[strobe_index];
     if (entry.gate >= 0 && mark < entry.gate) begin
       reference_cycle = core_cycle;
       return;
     end
-    if (core_cycle - reference_cycle < entry.gap) begin
+    if (entry.release_edge > 0) begin
+      if (!core_rst_n || core_high_edges < entry.release_edge - 1) begin
+        return;
+      end
+      if (core_high_edges > entry.release_edge - 1) begin
+        fail($sformatf("strobe %0d missed core edge %0d after the core reset", strobe_index, entry.release_edge));
+        return;
+      end
+    end else if (core_cycle - reference_cycle < entry.gap) begin
       return;
+    end
+    if (entry.mode == OUT_DROP && !core_rst_n) begin
+      fail($sformatf("strobe %0d is meant for after the core reset but falls into it", strobe_index));
     end
     if (entry.mode == OUT_NONE && core_rst_n) begin
       fail($sformatf("strobe %0d is meant for core reset but the core is out of reset", strobe_index));
@@ -197,7 +213,7 @@ module lacework_tb;
     entry.sent = core_cycle;
     reference_cycle = core_cycle;
     last_strobe_cycle = core_cycle;
-    if (entry.mode != OUT_NONE && core_rst_n) begin
+    if (entry.mode != OUT_NONE && entry.mode != OUT_DROP && core_rst_n) begin
       expect_queue.push_back(strobe_index);
       since_reset++;
       if (recent_count >= 4) begin
@@ -287,8 +303,10 @@ module lacework_tb;
         if (core_low_edges >= 2 && wbo_valid !== 1'b0) begin
           fail("wbo_valid is not 0 in core reset");
         end
+        core_high_edges = 0;
       end else begin
         core_low_edges = 0;
+        core_high_edges++;
         take_output();
       end
       if (strobe_index < cases.strobes.size()) begin
@@ -296,6 +314,16 @@ module lacework_tb;
       end
       if (all_done()) begin
         finish_run();
+      end
+    end
+  end
+
+  // A strobe for the first core edge after the release goes out with the release
+  always @(posedge core_rst_n) begin
+    if (running && !finished && strobe_index < cases.strobes.size()) begin
+      if (cases.strobes[strobe_index].release_edge == 1) begin
+        core_high_edges = 0;
+        send_strobe();
       end
     end
   end
@@ -315,8 +343,25 @@ module lacework_tb;
     int upper = op.cut ? op.strobes_at_resp + 8 : op.strobes_at_resp - 1;
     case (kind)
       "N": return 1'b1;
-      "P": return tag >= op.strobes_at_addr - SLOT_STROBES && tag <= upper;
+      // A slot of the period of strobe tag comes after that strobe's sample has
+      // been through the canceller, so an access that ended sooner cannot have used it.
+      "P": return tag >= op.strobes_at_addr - SLOT_STROBES && tag <= upper
+                  && (op.cut || tag >= cases.strobes.size() || cases.strobes[tag].sent + SLOT_START < op.resp_cycle);
       "T": return tag >= op.strobes_at_addr - (latency / 22) - 2 && tag <= op.strobes_at_resp;
+      // CTRL: tag is the strobe of the first period that the write affects,
+      // which starts after the write is taken (at the address phase at the
+      // earliest), and follows a period that started before the response.
+      // Its tick comes after its strobe and ahead of strobe tag + 5, which
+      // takes e(n) into the upconverter CTRL_LEAD cycles after the tick.
+      "C": begin
+        if (op.cut || tag < 4 || tag - 4 >= op.strobes_at_resp) begin
+          return op.cut;
+        end
+        if (tag + 5 < cases.strobes.size() && cases.strobes[tag + 5].sent >= 0) begin
+          return cases.strobes[tag + 5].sent > op.addr_cycle + CTRL_LEAD;
+        end
+        return 1'b1;                   // decided when the run ends
+      end
       default: return 1'b0;
     endcase
   endfunction
@@ -773,6 +818,14 @@ module lacework_tb;
     end
     if (undecided > 0) begin
       fail("branches depend on accesses that never ended");
+    end
+    // Windows that needed strobes sent after the response
+    foreach (cases.constraints[k]) begin
+      constraint_entry entry = cases.constraints[k];
+      if (alive[entry.branch] && cases.ops[entry.op].done && !admissible(entry.kind, entry.tag, cases.ops[entry.op])) begin
+        alive[entry.branch] = 1'b0;
+        $display("branch %0d left: access %0d cannot take effect at strobe %0d", entry.branch, entry.op, entry.tag);
+      end
     end
     if (alive_count() == 0) begin
       fail("no branch of the model fits the run");
