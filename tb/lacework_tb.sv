@@ -338,6 +338,7 @@ module lacework_tb;
   bit error_open = 1'b0;
   longint overhead = 0;
   int data_age = 0;
+  int mask_quiet = 0;                  // fabric cycles since IRQ_MASK is known to be 0, or -1
 
   function automatic bit admissible(string kind, int tag, access op);
     int upper = op.cut ? op.strobes_at_resp + 8 : op.strobes_at_resp - 1;
@@ -502,6 +503,9 @@ module lacework_tb;
     if (!op.write && response == RESP_OKAY && !op.has("I") && !op.has("o")) begin
       check_read(op);
     end
+    if (op.write && response == RESP_OKAY && !op.has("I") && !op.has("o") && op.addr == 'h44 && op.data == 0) begin
+      mask_quiet = 0;
+    end
     if (response == RESP_OKAY) begin
       check_timing(op);
     end
@@ -642,8 +646,17 @@ module lacework_tb;
         end
         error_open = 1'b0;
         other_phase <= 1'b0;
+        mask_quiet = 0;
       end else begin
         fabric_low_edges = 0;
+
+        // irq is registered from the pending bits under IRQ_MASK
+        if (mask_quiet >= 0) begin
+          mask_quiet++;
+          if (mask_quiet > 2 && irq !== 1'b0) begin
+            fail("irq is high while IRQ_MASK is 0");
+          end
+        end
 
         // slave protocol
         if ($isunknown({hreadyout, hresp, irq})) begin
@@ -682,6 +695,9 @@ module lacework_tb;
         if (address_op != null && ready_seen) begin
           data_op = address_op;
           address_op = null;
+          if (data_op.write && !data_op.has("I") && !data_op.has("o") && data_op.addr == 'h44 && data_op.data != 0) begin
+            mask_quiet = -1;
+          end
           data_age = 0;
           data_op.addr_cycle = core_cycle;
           data_op.strobes_at_addr = strobes_sent;
