@@ -231,8 +231,10 @@ Bench runs are named by their test (``+test=NAME``). Model checks run with
        forwarded into the buffer.
      - medium
      - Settled in the specification, which makes the forwarding of every
-       write to taps 0 to 4 a rule. A bench case is open.
-     - none. No run commits to taps 0 to 4 during traffic.
+       write to taps 0 to 4 a rule.
+     - ``tap_access``, with commits to taps 0 and 4 of lane 0 in traffic,
+       each held to the period after its slot by the output and the
+       read-back
    * - R3-4
      - ``LANES`` = 2 gives 16.3 us of external echo span against 64 us
        planned, and 18 SRAMs against 34. The partition synthesizes to
@@ -257,14 +259,17 @@ Bench runs are named by their test (``+test=NAME``). Model checks run with
      - low
      - Settled in the interface. The first period affected is free within
        the access's crossing window.
-     - none. A ``CTRL`` write in traffic would need branches in the case
-       generator.
+     - ``fabric_reset``, with one ``CTRL`` write that lands in a tick's
+       cycle and one a cycle after a tick, each checked against the
+       interface's window and the tap that adapts under it
    * - R3-7
      - A strobe in the first two core cycles after ``core_rst_n`` rises is
        dropped, because the input stage is still in reset.
      - low
      - Settled in the interface, which states the window.
-     - none
+     - ``core_reset``, with strobes at the first and second core edges
+       after a release, which must be dropped, and one at the fourth,
+       which must be taken as strobe 0
    * - R3-8
      - A double-bit tap error cannot be made through the registers, because
        ``TAP_INJECT`` flips one bit of one commit and every period rewrites

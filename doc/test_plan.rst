@@ -24,6 +24,14 @@ How the bench checks
   expected data. ERROR must take its two cycles, the slave must be idle
   (``hreadyout`` 1, ``hresp`` 0) outside a transfer, and in fabric reset
   ``hreadyout`` must be 1 with ``hresp`` and ``irq`` 0.
+- ``irq`` must be 0 in every fabric cycle from the second after a write of 0
+  to ``IRQ_MASK`` (or a fabric reset) until the next nonzero write, whatever
+  the pending bits hold.
+- A strobe can be tied to the core reset's release, and is then sent so that
+  the design samples it at a given core edge after ``core_rst_n`` rises. One
+  at the first or second edge must be dropped (no ``wbo_valid`` for it, and
+  the next taken strobe is ``t`` = 0). One at the fourth must be taken. The
+  third edge, where either is allowed, is not used.
 - Fabric-domain registers must answer with exactly one wait state.
 - Tap accesses are held to the wait bounds of *Lacework-ICS interface*.
   The bench times every access to a core-domain register and takes the
@@ -57,7 +65,17 @@ branch must also fit the access's window:
 
 - A slot effect tagged with the sample-making strobe ``4n + 3`` must lie no
   more than 6 strobes before the address phase and before the response,
-  since a period's slots end at most 125 core cycles after that strobe.
+  since a period's slots end at most 125 core cycles after that strobe. The
+  access must also end more than 72 core cycles after that strobe, because
+  the first slot is at T+72 and the tick follows the strobe. A commit that
+  reached the next period a period late would therefore fail.
+- A ``CTRL`` write is tagged with the strobe ``4n + 3`` of the first period
+  that it affects. That period must start after the address phase, and the
+  one before it must start before the response (*Lacework-ICS interface*,
+  section Channel registers). The bench knows a tick only to lie after its
+  strobe and at least 64 core cycles ahead of strobe ``4n + 8``, which takes
+  e(n) into the upconverter, so it allows every period that these bounds
+  leave possible, and the data decides between them.
 - A disable tagged with the first masked strobe must lie between the
   address phase, less the ``wbo`` latency, and the response.
 - The latched ``TAP_HI`` read must match the same period as its
@@ -92,20 +110,27 @@ Runs
    * - ``core_reset``
      - Core reset in mid-traffic with a tap commit waiting for its slot,
        accesses in reset, an access in the first fabric cycle after release,
-       a second reset with a ``CHAN_EN`` write in flight.
+       a second reset with a ``CHAN_EN`` write in flight, strobes at the
+       first, second and fourth core edges after its release.
      - ERROR for the access in flight, for core accesses in reset and in the
        first cycle after; fabric registers answer throughout; defaults, taps
-       cleared, the cut write never performed; normal service after.
-     - DR-1, DR-6
+       cleared, the cut write never performed; the first two strobes
+       dropped and the third taken as ``t`` = 0; normal service after.
+     - DR-1, DR-6, R3-7
    * - ``fabric_reset``
      - An overrun burst to set pending bits, then a fabric reset in
        mid-traffic with a tap commit waiting for its slot and a ``CTRL``
        write in the first cycle after; a second reset with a tap read in
-       flight and a ``CTRL`` read in the first cycle after.
+       flight and a ``CTRL`` read in the first cycle after. Then two
+       ``CTRL`` writes to channel 0 in traffic, which switch ``mu`` of an
+       adapting three-sample tap from 11 to 1 and back; the strobe ahead of
+       each period is held so that the first write lands in a tick's cycle
+       and the second a cycle after one.
      - ``wbo`` equal to the model throughout, bus idle and ``irq`` 0 in
        reset, the write takes effect, the read returns ``CTRL``, the cut
-       commit touches no other tap, pending and mask clear.
-     - DR-6, R2-2
+       commit touches no other tap, pending and mask clear; each ``CTRL``
+       write within the interface's window, and the adapted tap read back.
+     - DR-6, R2-2, R3-6
    * - ``echo_taps``
      - Taps at D = 0 and 255 with both selects in every lane of channel 0,
        the one-sample tap among them, and an echo at the last tap of the
@@ -130,18 +155,20 @@ Runs
        control words, ``TAP_LO`` and ``TAP_HI`` reads of tap pairs that
        differ in one bit of the lane or tap index, a commit between a
        ``TAP_LO`` read and its ``TAP_HI`` read, inactive taps with large
-       fields.
+       fields, commits to the buffered taps 0 and 4 in traffic.
      - Responses, wait bounds, read data and latch, a ``TAP_HI`` read of
        another tap never answered from the latch, the latch kept over the
        commit, the commit winning over the update, ``wbo`` equal to the
-       model's pass-through with inactive taps.
-     - DR-2, R2-5
+       model's pass-through with inactive taps, the buffered taps' commits
+       used from the period after their slot.
+     - DR-2, R2-5, R3-3
    * - ``overrun``
      - Two channels, a burst at 89 cycles for every four strobes, then a
        clear.
      - ``DROPS`` equal to the dropped ticks, the overrun pending bits,
        ``irq`` against the mask, write-1-to-clear, ``DROPS`` cleared by a
-       write, ``wbo`` equal to the model after the clear.
+       write, ``wbo`` equal to the model after the clear, taps 0 to 4 of
+       channel 0 still inactive zero words.
      - Overrun rule, interrupts
    * - ``saturation``
      - All four channels with full-scale tones. Channels 0 and 3 swing e(n)
@@ -175,16 +202,21 @@ Runs
        plus and minus 4.125 MHz, in channels 0 and 2, at equal level.
      - ``wbo`` equal to the model; 256 captured samples of y equal to the
        model, and the rejection computed from them at least 60 dB and equal
-       to the model's figure (``FIGURE adjacent_rejection_db``).
+       to the model's figure (``FIGURE adjacent_rejection_db``); taps 0 to 4
+       of channel 1, never written, read back as inactive zero words.
      - DR-10, adjacent-channel rejection
    * - ``cubic_echo``
      - Channels 1 to 3 with their echo through a cubic amplifier, channel 0
        empty with one cross-term tap, preset to the coefficient that a long
-       model run of the same input reaches.
+       model run of the same input reaches. Then 320 samples with a
+       cross-term tap of three samples in channel 1 at fixed weights of
+       200,000, so that an error of one LSB in c_1 moves e_1 by about
+       12 LSB.
      - ``wbo`` equal to the model; the captured y and e of channel 0, and
        the depth computed from them at least 20 dB and equal to the model's
-       figure (``FIGURE cancellation_db``).
-     - DR-4, R2-3
+       figure (``FIGURE cancellation_db``); taps 0 to 4 of every lane read
+       back.
+     - DR-4, R2-3, the carry-save bits of channel 1's cross-term
 
 Run time
 --------

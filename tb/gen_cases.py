@@ -53,8 +53,8 @@ ECHO_DELAY = 41                  # strobes, for a round trip of a whole number o
 FABRIC_NS = 2.5
 FABRIC_PS = 1250                 # half periods of the fabric clock
 FAST_FABRIC_PS = 600
-# CTRL writes of the fabric_reset run: mu, fabric cycles from the wait to the
-# write, and cycles added to the gap of the strobe two ahead of the period's
+# CTRL writes in fabric_reset: mu, fabric cycles from the wait to the write,
+# and cycles added to the gap ahead of the period's strobe
 CTRL_TIMING = ((1, 6, -1), (11, 7, 1))
 CORE_NS = 0.6896
 
@@ -680,11 +680,11 @@ def build_fabric_reset(case):
     case.read(channel_addr(2, CTRL), 0x005)
     case.traffic(source.take(120))
 
-    # CTRL writes to an adapting channel in traffic (R3-6). The first lands
-    # in the cycle of a tick, the second a cycle after one: each strobe ahead
-    # of the period's strobe is held one cycle longer or shorter to place the
-    # tick against the write, whose crossing the fabric clock's phase sets.
-    # The bench holds each to the interface's window, not to a cycle.
+    # CTRL writes in traffic (R3-6). The gap ahead of each period's strobe
+    # places its tick against the write, whose crossing the fabric clock's
+    # phase sets, so that the first write lands in a tick's cycle and the
+    # second a cycle after one. The bench holds each to the interface's
+    # window, and the adapted tap picks the period.
     case.source = source
     for mu, lead, late in CTRL_TIMING:
         start = case.t + 20 + (3 - case.t) % 4
@@ -1215,8 +1215,7 @@ def build_tones(case):
     case.resume()
     case.traffic(source.take(4 * (words + 8)))
     case.stop_traffic()
-    # Taps that were never written read as the inactive zero word that the
-    # initialization wrote into the buffer and the memory
+    # Never-written taps read as the initialization's zero word
     check_buffered(case, (1,))
     case.enable_idle(0x0, started=(1,), settle=False)
 
@@ -1297,10 +1296,9 @@ def build_cubic_echo(case):
     case.traffic(source.take(4 * (measure + 8)))
     case.stop_traffic()
 
-    # Channel 1 then takes a cross-term tap of three samples at large fixed
-    # weights, so that an error of one LSB in c_1 moves e_1 by some 12 LSB and
-    # an error in the carry-save bits of channel 1's cross-term reaches wbo
-    # (the run crossterm_large of 70d49ed, folded in here).
+    # Large fixed cross-term tap in channel 1
+    # One LSB of c_1 moves e_1 by about 12 LSB, so that an error in the
+    # carry-save bits of channel 1's cross-term reaches wbo.
     held = case.model.trace(1, "e")
     large = 200000
     case.write_tap(1, 0, 1, tap(1, 1, 2, large, -large))

@@ -13,7 +13,7 @@ module lacework_tb;
   localparam int RESPONSE_TIMEOUT = 1000;
   localparam int SLOT_STROBES = 6;     // strobes that can come between a period's input and its slot
   localparam int SLOT_START = 72;      // a period's first slot (T+72) is at least this long after its strobe
-  localparam int CTRL_LEAD = 64;       // e(n) at T+71 goes to the upconverter by strobe 4n + 8, less input stages
+  localparam int CTRL_LEAD = 64;       // e(n), at T+71, is due in the upconverter at strobe 4n + 8
   localparam int OTHER_WAITS = 2;      // wait states of the stand-in for a second slave
 
   // CLOCKS AND RESETS
@@ -344,16 +344,14 @@ module lacework_tb;
     int upper = op.cut ? op.strobes_at_resp + 8 : op.strobes_at_resp - 1;
     case (kind)
       "N": return 1'b1;
-      // A slot of the period of strobe tag comes after that strobe's sample has
-      // been through the canceller, so an access that ended sooner cannot have used it.
+      // The period's first slot comes SLOT_START cycles after its strobe at the earliest.
       "P": return tag >= op.strobes_at_addr - SLOT_STROBES && tag <= upper
                   && (op.cut || tag >= cases.strobes.size() || cases.strobes[tag].sent + SLOT_START < op.resp_cycle);
       "T": return tag >= op.strobes_at_addr - (latency / 22) - 2 && tag <= op.strobes_at_resp;
-      // CTRL: tag is the strobe of the first period that the write affects,
-      // which starts after the write is taken (at the address phase at the
-      // earliest), and follows a period that started before the response.
-      // Its tick comes after its strobe and ahead of strobe tag + 5, which
-      // takes e(n) into the upconverter CTRL_LEAD cycles after the tick.
+      // CTRL write, tagged with the strobe of the first period it affects.
+      // That period starts after the address phase and the one before it
+      // ahead of the response. A tick lies between its strobe and
+      // CTRL_LEAD cycles ahead of strobe tag + 5.
       "C": begin
         if (op.cut || tag < 4 || tag - 4 >= op.strobes_at_resp) begin
           return op.cut;
