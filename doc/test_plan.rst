@@ -222,13 +222,18 @@ Run time
 --------
 
 The runs are sized for about 40 s of processor time together in Verilator,
-because gate-level simulation and mutation testing repeat them. An enabled
-channel costs several times the rest of the design per core cycle, so each
-run enables only the channels it needs, and disables them before long
-register phases. ``capture`` alone needs 2,048 samples of one channel, about
-a quarter of the total. Tap programming and capture readout run the fabric
-clock at 1.2 ns, since those phases check data and not bus timing; every
-other phase runs it at 2.5 ns.
+because gate-level simulation and mutation testing repeat them. The RTL
+build that sign-off's bench check makes takes longer: 70 s for the twelve
+runs at 86cde59 (``--only design,bench`` at the top), where the same build
+of ``make bench`` took about 62 s on the cases of 9f7c2ea. The large
+cross-term phase of ``cubic_echo`` and the review cases added the
+difference. The mutant check's netlist build runs them in 28.5 s, against
+20.1 s on the cases of 9f7c2ea. An enabled channel costs several times the
+rest of the design per core cycle, so each run enables only the channels it
+needs, and disables them before long register phases. ``capture`` alone
+needs 2,048 samples of one channel, about a quarter of the total. Tap
+programming and capture readout run the fabric clock at 1.2 ns, since those
+phases check data and not bus timing; every other phase runs it at 2.5 ns.
 
 What the bench does not cover
 -----------------------------

@@ -237,8 +237,9 @@ Mutant survivors
 Sign-off's mutant check draws 30 mutants over all modules and 20 in control
 logic at each level. At the top the bench catches 23 of the 30 (the bar is
 26) and 14 of the 20, with the runs of commit 817e437, and again with the
-mutant check on the tree of 23386e2 and in the whole run of fbad4b4 (the
-same draw and verdicts). The top's
+mutant check on the tree of 23386e2, in the whole run of fbad4b4 and in the
+mutant check alone on 9f7c2ea and on 6e96cf2, which adds the review cases
+(the same draw and verdicts). The top's
 proofs (whether a survivor changes an output at all) never finish. In the
 run of 23386e2 both were stopped by the machine's memory limit, because the
 proof's model maps the delay lines of the four partitions' channel filters
@@ -247,39 +248,90 @@ as the partition's rtl check does (``signoff/pending``). Every survivor
 below therefore counts. We read each one against the RTL and the
 specification.
 
-- Load enables whose register feeds only logic sampled right after a valid
-  load, so the register holds the same value when it is read: the
-  interpolator's head register (``fir_transposed``), the capture's arrival
-  word, a Booth product's kept row in ``u_hb_int1``, and the up mixer's
-  product rows.
-- Flush masks on pipelines that are already empty: the down mixer's
-  operand valid (the strobe is low during a clear) and the decimator's
-  output valid (its sample lands in a filter that is flushed too).
-- Resets that change nothing a legal reset can show: the schedule's
-  initialization write (one more zero write of tap 0), and the first stage
-  of an event synchronizer, which any core reset of the required four
-  fabric cycles clears before release.
-- A zero error in the first period after a clear, when every history word
-  is zero, so the update is zero whatever the error register holds.
-- An inverted bit 2 of channel 1's cross-term sum vector (``stored_q`` in
-  ``xterm_channel``), a 4 LSB error ahead of the 9-bit rounding. The carry
-  vector and the rounding constants have no bits below bit 4, so no carry
-  from bits 0 to 3 reaches bit 9 or the saturation flags. The equivalence
-  checker proves a synthesized ``xterm_channel`` with that bit inverted
-  equal to the original, and finds bit 4 inverted not equal. A thirteenth bench run
-  written for this survivor, with channel 1's cross-term tap at large fixed
-  weights, failed in a copy of the RTL with sum bits 5, 6 or 8 or carry
-  bits 4 to 6 of channel 1's register inverted, which the twelve runs pass,
-  and passed with sum bits 0 to 4 inverted. Sign-off takes at most 12 bench
-  runs a level (its design check failed on 13), so the run was taken out
-  again. The twelve runs therefore let an inversion of those cross-term
-  bits of channel 1 pass, a weakness that stays open.
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 58
 
-At the partition the bench catches 27 of 30 and 17 of 20 (CI run on a clean
-clone of 817e437, with the proofs finished, and the whole run of ab6eeba), the ``TAP_HI`` latch index
-mutant now among them. The three left over all modules are the down mixer's product enable
-(a 1 LSB error on about 0.2% of strobes, mostly rounded away by the
-decimators), the tap buffer's corrected flag (only injected commits make a
-correctable word, and they set the flag themselves) and a flush mask on the
-up mixer that changes ``up_i`` and ``up_q`` only while ``up_valid`` is low.
+   * - mutant
+     - change
+     - why no legal input shows it at a port
+   * - 2
+     - ``out_data`` of channel 3's ``u_hb_int2_q`` loaded in every cycle
+     - The head register changes only when it is loaded, so the output
+       register takes the same value one cycle later, and only a flush
+       makes them differ. The up mixer reads the output only with its valid.
+   * - 6
+     - bit 29 of channel 2's capture arrival word (``CAP_TX``) set while no
+       sample arrives
+     - The capture writes the word in the cycle after its load, and the
+       group clock is open in a start's cycle, so the written word is
+       always the loaded one.
+   * - 9
+     - the schedule's initialization write of channel 2 without reset
+     - It adds one zero write of tap 0 in the first cycle after the release.
+       During the reset the memory enables are held low.
+   * - 13
+     - first stage of event 3's echo synchronizer without reset
+     - The echo falls within three fabric cycles of the flag's reset, so a
+       core reset of the required four fabric cycles clears the stage
+       before the release. Only a shorter reset, outside the interface,
+       would show it.
+   * - 18
+     - bit 11 of the error word that channel 3 uses in the first period
+       after a clear
+     - Every history word is zero in that period, so every update is zero.
+   * - 21
+     - a kept row of a Booth product in channel 3's ``u_hb_int1`` loaded in
+       every cycle
+     - The second stage reads the row only in the cycle after its load.
+   * - 25
+     - bit 2 of channel 1's cross-term sum vector inverted
+     - A 4 LSB error ahead of the 9-bit rounding. The carry vector and the
+       rounding constants have no bits below bit 4, so no carry from bits 0
+       to 3 reaches bit 9 or the saturation flags. The equivalence checker
+       proves a synthesized ``xterm_channel`` with that bit inverted equal
+       to the original, and finds bit 4 inverted not equal.
+
+The bar of 26 therefore cannot be met by a better bench with this draw: the
+seven survivors change the top's ports only outside the interface, or not
+at all. The check would need its proofs to finish at the top to set them
+aside. The new checks of every cycle (``irq`` under a zero mask, strobes
+after a reset's release) and the review cases catch none of the seven,
+which agrees with the reading above. Mutant 44 of the pool (a mask bit of
+``irq`` stuck at 1), which the draw does not reach, fails the new ``irq``
+check in ``fabric_reset``, and the bench passes with no mutant on.
+
+In control logic the survivors are the same six as before: the
+initialization write of one buffered tap (91), two flush masks on
+pipelines that are empty during a clear (97, 108), three load enables of
+up mixer product rows (100, 105) and the firmware-done flag of a channel's
+register port taken outside its state (103). Mutant 91 leaves a buffer
+entry at its power-up value. The new read-back of never-written taps 0 to 4
+in ``tones``, ``overrun`` and ``cubic_echo`` still reads zero words with the
+mutant on, even from the check's start of all ones. The mutated netlist
+holds the buffer as an array, which seems to start at zero in that
+simulation. We have not confirmed this, so 91 stays a survivor that a
+gate-level start could show.
+
+The cross-term stimulus at large fixed weights now runs inside
+``cubic_echo``, after its measurement. In a copy of the RTL with one bit of
+the imaginary part of channel 1's cross-term register inverted,
+``cubic_echo`` now fails for sum bits 5 to 8 and carry bits 4 to 6, and
+still passes for sum bits 2 and 4. The run of 9f7c2ea passed all of them.
+
+At the partition the bench catches 28 of 30 and 17 of 20 with the review
+cases (the mutant check alone on 6e96cf2, with one mutant set aside by
+sign-off's rule for a clock gate's test pin and one proved equivalent).
+Before them it caught 27 of 30 and 17 of 20 (CI run on a clean clone of
+817e437, and the whole run of ab6eeba). The down mixer's product enable, a
+1 LSB error on about 0.2% of strobes that the decimators mostly round away,
+is now caught by the large cross-term tap in ``cubic_echo``, which turns
+one LSB of x into about 12 LSB of e. The two left over all modules are the
+tap buffer's corrected flag (only injected commits make a correctable word,
+and they set the flag themselves) and a flush mask on the up mixer that
+changes ``up_i`` and ``up_q`` only while ``up_valid`` is low. In control
+logic the three left are a product row of the first half-band decimator
+loaded at every cycle, the up mixer's table digits loaded while its input
+is not valid, and an inverted condition on a buffered tap's uncorrectable
+flag, which only an uncorrectable word could show (R3-8).
 No survivor showed a fault in the design.
