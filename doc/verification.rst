@@ -306,12 +306,12 @@ initialization write of one buffered tap (91), two flush masks on
 pipelines that are empty during a clear (97, 108), three load enables of
 up mixer product rows (100, 105) and the firmware-done flag of a channel's
 register port taken outside its state (103). Mutant 91 leaves a buffer
-entry at its power-up value. The new read-back of never-written taps 0 to 4
-in ``tones``, ``overrun`` and ``cubic_echo`` still reads zero words with the
-mutant on, even from the check's start of all ones. The mutated netlist
-holds the buffer as an array, which seems to start at zero in that
-simulation. We have not confirmed this, so 91 stays a survivor that a
-gate-level start could show.
+entry at its power-up value, which is all ones from the check's start (an
+array with no reset starts so in that simulator, as a small test showed).
+Yet with the mutant on, the never-written taps 0 to 4 of channel 1 still
+read back as zero words in ``tones``, and ``TAP_ECC`` and ``IRQ_PENDING``
+stay 0, so the entry is overwritten before its first use by a path that we
+have not found. 91 stays a survivor that we cannot explain.
 
 The cross-term stimulus at large fixed weights now runs inside
 ``cubic_echo``, after its measurement. In a copy of the RTL with one bit of
