@@ -12,6 +12,8 @@ module lacework_tb;
   localparam int START_SLACK = 64;     // CHAN_EN register to the partition's clear, core cycles
   localparam int RESPONSE_TIMEOUT = 1000;
   localparam int SLOT_STROBES = 6;     // strobes that can come between a period's input and its slot
+  localparam int SLOT_START = 72;      // a period's first slot (T+72) is at least this long after its strobe
+  localparam int CTRL_LEAD = 64;       // e(n), at T+71, is due in the upconverter at strobe 4n + 8
   localparam int OTHER_WAITS = 2;      // wait states of the stand-in for a second slave
 
   // CLOCKS AND RESETS
@@ -149,6 +151,7 @@ module lacework_tb;
   longint reference_cycle = 0;
   int since_reset = 0;                 // the design's strobe index t
   int core_low_edges = 0;
+  int core_high_edges = 0;             // core edges since core_rst_n rose, this one included
   int expect_queue[$];
   int latency = -1;
   bit alive[];
@@ -176,14 +179,27 @@ module lacework_tb;
     return count;
   endfunction
 
+  // A strobe tied to the core reset's release is driven in the cycle before
+  // the edge named, and at the release itself for the first edge.
   task automatic send_strobe();
     strobe_entry entry = cases.strobes[strobe_index];
     if (entry.gate >= 0 && mark < entry.gate) begin
       reference_cycle = core_cycle;
       return;
     end
-    if (core_cycle - reference_cycle < entry.gap) begin
+    if (entry.release_edge > 0) begin
+      if (!core_rst_n || core_high_edges < entry.release_edge - 1) begin
+        return;
+      end
+      if (core_high_edges > entry.release_edge - 1) begin
+        fail($sformatf("strobe %0d missed core edge %0d after the core reset", strobe_index, entry.release_edge));
+        return;
+      end
+    end else if (core_cycle - reference_cycle < entry.gap) begin
       return;
+    end
+    if (entry.mode == OUT_DROP && !core_rst_n) begin
+      fail($sformatf("strobe %0d is meant for after the core reset but falls into it", strobe_index));
     end
     if (entry.mode == OUT_NONE && core_rst_n) begin
       fail($sformatf("strobe %0d is meant for core reset but the core is out of reset", strobe_index));
@@ -197,7 +213,7 @@ module lacework_tb;
     entry.sent = core_cycle;
     reference_cycle = core_cycle;
     last_strobe_cycle = core_cycle;
-    if (entry.mode != OUT_NONE && core_rst_n) begin
+    if (entry.mode != OUT_NONE && entry.mode != OUT_DROP && core_rst_n) begin
       expect_queue.push_back(strobe_index);
       since_reset++;
       if (recent_count >= 4) begin
@@ -287,8 +303,10 @@ module lacework_tb;
         if (core_low_edges >= 2 && wbo_valid !== 1'b0) begin
           fail("wbo_valid is not 0 in core reset");
         end
+        core_high_edges = 0;
       end else begin
         core_low_edges = 0;
+        core_high_edges++;
         take_output();
       end
       if (strobe_index < cases.strobes.size()) begin
@@ -296,6 +314,16 @@ module lacework_tb;
       end
       if (all_done()) begin
         finish_run();
+      end
+    end
+  end
+
+  // A strobe for the first core edge after the release goes out with the release
+  always @(posedge core_rst_n) begin
+    if (running && !finished && strobe_index < cases.strobes.size()) begin
+      if (cases.strobes[strobe_index].release_edge == 1) begin
+        core_high_edges = 0;
+        send_strobe();
       end
     end
   end
@@ -310,13 +338,29 @@ module lacework_tb;
   bit error_open = 1'b0;
   longint overhead = 0;
   int data_age = 0;
+  int mask_quiet = 0;                  // fabric cycles since IRQ_MASK is known to be 0, or -1
 
   function automatic bit admissible(string kind, int tag, access op);
     int upper = op.cut ? op.strobes_at_resp + 8 : op.strobes_at_resp - 1;
     case (kind)
       "N": return 1'b1;
-      "P": return tag >= op.strobes_at_addr - SLOT_STROBES && tag <= upper;
+      // The period's first slot comes SLOT_START cycles after its strobe at the earliest.
+      "P": return tag >= op.strobes_at_addr - SLOT_STROBES && tag <= upper
+                  && (op.cut || tag >= cases.strobes.size() || cases.strobes[tag].sent + SLOT_START < op.resp_cycle);
       "T": return tag >= op.strobes_at_addr - (latency / 22) - 2 && tag <= op.strobes_at_resp;
+      // CTRL write, tagged with the strobe of the first period it affects.
+      // That period starts after the address phase and the one before it
+      // ahead of the response. A tick lies between its strobe and
+      // CTRL_LEAD cycles ahead of strobe tag + 5.
+      "C": begin
+        if (op.cut || tag < 4 || tag - 4 >= op.strobes_at_resp) begin
+          return op.cut;
+        end
+        if (tag + 5 < cases.strobes.size() && cases.strobes[tag + 5].sent >= 0) begin
+          return cases.strobes[tag + 5].sent > op.addr_cycle + CTRL_LEAD;
+        end
+        return 1'b1;                   // decided when the run ends
+      end
       default: return 1'b0;
     endcase
   endfunction
@@ -456,6 +500,9 @@ module lacework_tb;
     end
     if (!op.write && response == RESP_OKAY && !op.has("I") && !op.has("o")) begin
       check_read(op);
+    end
+    if (op.write && response == RESP_OKAY && !op.has("I") && !op.has("o") && op.addr == 'h44 && op.data == 0) begin
+      mask_quiet = 0;
     end
     if (response == RESP_OKAY) begin
       check_timing(op);
@@ -597,8 +644,17 @@ module lacework_tb;
         end
         error_open = 1'b0;
         other_phase <= 1'b0;
+        mask_quiet = 0;
       end else begin
         fabric_low_edges = 0;
+
+        // irq is registered from the pending bits under IRQ_MASK
+        if (mask_quiet >= 0) begin
+          mask_quiet++;
+          if (mask_quiet > 2 && irq !== 1'b0) begin
+            fail("irq is high while IRQ_MASK is 0");
+          end
+        end
 
         // slave protocol
         if ($isunknown({hreadyout, hresp, irq})) begin
@@ -637,6 +693,9 @@ module lacework_tb;
         if (address_op != null && ready_seen) begin
           data_op = address_op;
           address_op = null;
+          if (data_op.write && !data_op.has("I") && !data_op.has("o") && data_op.addr == 'h44 && data_op.data != 0) begin
+            mask_quiet = -1;
+          end
           data_age = 0;
           data_op.addr_cycle = core_cycle;
           data_op.strobes_at_addr = strobes_sent;
@@ -773,6 +832,14 @@ module lacework_tb;
     end
     if (undecided > 0) begin
       fail("branches depend on accesses that never ended");
+    end
+    // Windows that needed strobes sent after the response
+    foreach (cases.constraints[k]) begin
+      constraint_entry entry = cases.constraints[k];
+      if (alive[entry.branch] && cases.ops[entry.op].done && !admissible(entry.kind, entry.tag, cases.ops[entry.op])) begin
+        alive[entry.branch] = 1'b0;
+        $display("branch %0d left: access %0d cannot take effect at strobe %0d", entry.branch, entry.op, entry.tag);
+      end
     end
     if (alive_count() == 0) begin
       fail("no branch of the model fits the run");
