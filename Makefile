@@ -106,6 +106,7 @@ ci:
 	$(MAKE) ci-mutants-channel
 	$(MAKE) ci-mutants-lacework
 	$(MAKE) review-bench
+	$(MAKE) -j 4 handoff
 
 # Sign-off finds its corners' libraries before it runs the bench.
 ci-bench-%: lib
