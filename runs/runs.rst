@@ -219,8 +219,39 @@ area is standard-cell area.
      - 
      - 
      - 18,202 (18,147 at 9f7c2ea)
+   * - reference build: the layouts of b873c62 and 7ce7852 rebuilt with the outlines as fixed figures
+     - 9f7c2ea
+     - both
+     - routed, GDS
+     - channel +6.09, top +10.24
+     - 0
+     - channel +8.83
+     - 0
+     - 0
+     - 
+   * - every partition port buffered at its pin, 12 fF output budget; top register branches from the views (RTL of 913d9de)
+     - uncommitted, as a9c1f3c and caee1f5
+     - both
+     - routed, GDS; sign-off slack and electrical
+     - channel +7.58 (sign-off +7.0), top +44.47 (sign-off +47.6)
+     - 0
+     - channel +10.03 (sign-off +9.3), top +11.76 (sign-off +11.8)
+     - 0
+     - 0
+     - 
+   * - status_tap_error pulse for each word (RTL of 51d3c52); top register branches over core_clk registers alone, aimed 14 ps past the partitions'
+     - b50f618
+     - both
+     - routed, GDS; sign-off slack and electrical at the top
+     - channel +5.22, top +41.64 (sign-off +47.9)
+     - 0
+     - channel +10.65, top +12.30 (sign-off +12.0)
+     - 0
+     - 0
+     - 
 
 Records: *First synthesis and the lane count* (``first_synthesis.rst``),
 *Partition placement timing* (``partition_placement_timing.rst``), *Routed
 partition ECO and the power run* (``routed_eco.rst``), *Partition sign-off
-and the top's clock* (``partition_signoff_top_clock.rst``).
+and the top's clock* (``partition_signoff_top_clock.rst``), *Partition pin
+buffers and the top's register branches* (``port_buffers_top_tree.rst``).
