@@ -69,3 +69,46 @@ which their budgets count.
    register branches: 1 entries, 0 stages of BUFx12f_ASAP7_75t_SL (15.8 ps each),
      mean register arrival 401.3 -> 401.3 ps, partitions' registers 408.3 ps
    final: mean register arrival 380.3 ps at SS_aged, partitions' registers 400.9 ps
+
+Results
+-------
+
+Sign-off's slack and electrical checks (``--only slack,electrical``) and the
+layout checks, on the layouts of b50f618:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (fbad4b4, whole runs)
+     - b50f618
+   * - top, worst transition at SS_aged
+     - 80.6 ps (2 pins over 80)
+     - 72.7 ps
+   * - top, setup at SS_aged / hold at FF
+     - +17.1 / +12.5 ps
+     - +47.9 / +12.0 ps
+   * - partition, setup / hold
+     - +7.0 / +7.9 ps
+     - +7.0 / +9.3 ps (layouts of a9c1f3c, same flow)
+   * - flat setup at SS_aged / hold at FF
+     - +10.2 / +12.4 ps
+     - +18.2 / +12.3 ps
+   * - flat skew at SS_aged / FF
+     - 97.9 / 63.5 ps
+     - 94.7 / 61.0 ps
+   * - top's register branch stages
+     - 2, fixed
+     - 1, computed
+   * - port registers against the mean at SS_aged (input stage, combiner)
+     - not reported
+     - +8.0, +7.8 ps
+
+The partition's 168 output and 119 input buffers cost 287 cells, and the
+partition's setup in the flow moved from +6.09 to +5.22 ps with the RTL
+change of 51d3c52 in between. The top's setup gained 30 ps, since its
+first buffers now see a strong edge at every partition output.
+
+Not done here: the top's input nets into the partitions were not measured
+again once the partition's pins had buffers, and the aim of 14 ps rests on
+one routed layout.
