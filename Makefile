@@ -47,7 +47,7 @@ include $(sort $(wildcard mk/*.mk))
 include tools/tools.mk
 -include tools/pnr.mk
 
-.PHONY: all lib synth floorplan place ci ci-flow ci-early signoff own-checks clean
+.PHONY: all lib synth floorplan place ci ci-flow ci-early signoff release own-checks clean
 all: synth
 
 # AGED LIBRARIES
@@ -72,8 +72,8 @@ place: $(PLACE_RESULTS)
 
 # SIGN-OFF
 # A whole run of the partition takes most of the machine's memory, so it runs on four cores,
-# and the top's on eight. Both add their rows to runs/signoff.csv. SIGNOFF_FLAGS=--release
-# holds them to the release bars, where nothing may be open.
+# and the top's on eight. Both add their rows to runs/signoff.csv. A release run holds
+# both levels to the release bars, where nothing may be open, and writes no record.
 # The project's own checks follow, each with its faulty case; a failure of
 # either part fails the target once both have run.
 OWN_CHECKS := floorplan-check scan-check reset-check vt-check equivalence bump-sources-check \
@@ -82,9 +82,15 @@ OWN_CHECKS := floorplan-check scan-check reset-check vt-check equivalence bump-s
 signoff: $(SIGNOFF_INPUTS)
 	@test -n "$(SIGNOFF_INPUTS)" || { echo "signoff: the layout stages are not defined"; exit 1; }
 	status=0; \
-	signoff run -j 4 --record $(SIGNOFF_FLAGS) signoff/channel.toml || status=1; \
-	signoff run -j 8 --record $(SIGNOFF_FLAGS) signoff/lacework.toml || status=1; \
+	signoff run -j 4 --record signoff/channel.toml || status=1; \
+	signoff run -j 8 --record signoff/lacework.toml || status=1; \
 	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+release: $(SIGNOFF_INPUTS)
+	status=0; \
+	signoff run -j 4 --release signoff/channel.toml --out $(BUILD)/signoff/release_channel || status=1; \
+	signoff run -j 8 --release signoff/lacework.toml --out $(BUILD)/signoff/release_lacework || status=1; \
 	exit $$status
 
 own-checks:
