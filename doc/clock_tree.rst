@@ -96,10 +96,19 @@ the partition's view (284 ps at SS_aged), not its longest (348 ps). On the
 layouts of b873c62 that left the top's 5,410 registers 324 to 402 ps after
 the port against the partitions' 375 to 460 ps, and flat skew read 125.3 ps
 against the limit of 120. The one branch that leaves the trunk for the top's
-own registers (``clkbuf_3_0_0_core_clk``) therefore starts with two
+own registers (``clkbuf_3_0_0_core_clk``) therefore starts with a chain of
 ``BUFx12f`` cells (``register_branch_delay``), added right after the tree is
-built and ahead of the repairs. The top's registers then arrive 354 to 437 ps
-after the port, and flat skew reads 97.9 ps.
+built and ahead of the repairs. The clock tree stage counts the stages from
+the views: it reads each partition clock pin's arrival plus the middle of the
+view's shortest and longest clock tree paths at the pin's slew, and the mean
+arrival of the top's own ``core_clk`` registers, and puts in as many stages
+as bring that mean nearest the partitions' registers plus an aim of 14 ps.
+The aim covers what routing takes off the estimate of the deep register tree
+more than off the trunk (21 ps against 7 ps on the layouts of b50f618). On
+those layouts one stage was put in, the top's registers arrive 383 to 413 ps
+after the port at SS_aged (mean 395.9 ps, the partitions' registers 400.7 ps),
+the port registers of the input stage and the combiner sit within 8 ps of
+the mean, and flat skew reads 94.7 ps.
 
 .. list-table::
    :header-rows: 1
