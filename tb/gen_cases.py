@@ -989,6 +989,68 @@ def build_overrun(case):
         case.read(channel_addr(k, DROPS), 0, bound="c")
     case.read(IRQ_PENDING, 0, bound="f")
     check_buffered(case, (0,))
+    inject_buffered(case, source)
+
+
+def inject_buffered(case, source):
+    """Commits with one and with two flipped code bits to taps 0 to 4 of every lane and channel."""
+    case.enable_idle(0xF, started=(0, 1))
+    case.write(IRQ_MASK, 0x0F0, bound="f")
+    rng = np.random.default_rng(53)
+    doubles = defaultdict(list)
+    singles = defaultdict(list)
+    case.fabric_clock(True)
+    for k in range(CHANNELS):
+        # One staged low word serves every commit of the channel
+        low = tap(1, k % 2, int(rng.integers(0, SLICE)), int(rng.integers(-4000, 4001)))
+        case.write(tap_addr(k, 0, 0), tap_lo(low), bound="i")
+        for lane, index in ((lane, index) for lane in range(LANES) for index in range(5)):
+            word = dict(low, coef_q=int(rng.integers(-4000, 4001)))
+            first = int(rng.integers(0, 61))
+            if (index + lane + k) % 2:
+                second = (first + int(rng.integers(1, 61))) % 61
+                injection = 0x4040 | second << 8 | first
+                doubles[k].append((lane, index))
+                case.model.write_tap(k, lane, index, **tap(0, 0, 0))
+            else:
+                injection = 0x0040 | first
+                singles[k].append((lane, index))
+                case.model.write_tap(k, lane, index, **word)
+            case.write(channel_addr(k, TAP_INJECT), injection, bound="c")
+            if (lane, index) == (0, 1):
+                case.read(channel_addr(k, TAP_INJECT), injection, bound="c")
+            case.write(tap_addr(k, lane, index, True), tap_hi(word), bound="i")
+        case.read(channel_addr(k, TAP_INJECT), first, bound="c")
+    case.fabric_clock(False)
+
+    # Idle long enough for the buffer's rereads to pass every entry
+    case.delay(40)
+    for k in range(CHANNELS):
+        lane, index = doubles[k][k % len(doubles[k])]
+        case.read(tap_addr(k, lane, index), resp=ERROR, bound="i")
+        case.read(tap_addr(k, lane, index, True), resp=ERROR, bound="i")
+        case.check_tap(k, *singles[k][k % len(singles[k])])
+        case.read(channel_addr(k, TAP_ECC), 0, bound="c")
+    case.read(IRQ_PENDING, 0, bound="f")
+    case.irq(0)
+
+    # The first period corrects or clears every word and counts it once
+    case.resume()
+    case.traffic(source.take(16))
+    case.stop_traffic()
+    for k in range(CHANNELS):
+        case.read(channel_addr(k, TAP_ECC), len(doubles[k]) << 16 | len(singles[k]), bound="c")
+    case.read(IRQ_PENDING, 0x0F0, bound="f")
+    case.irq(1)
+    case.write(IRQ_PENDING, 0x0F0, bound="f")
+    case.delay(3)
+    case.irq(0)
+    case.fabric_clock(True)
+    for k in range(CHANNELS):
+        for lane, index in doubles[k]:
+            case.read(tap_addr(k, lane, index), 0, bound="i")
+        case.check_tap(k, *singles[k][-1])
+    case.fabric_clock(False)
 
 
 def build_saturation(case):
@@ -1148,6 +1210,11 @@ def build_ahb_errors(case):
                                            (channel_addr(2, TAP_INJECT), 0, 0, "c")):
         case.write(address, written, bound=bound)
         case.read(address, read, bound=bound)
+    for k in range(CHANNELS):
+        case.write(channel_addr(k, TAP_INJECT), FULL, bound="c")
+        case.read(channel_addr(k, TAP_INJECT), 0x7F7F, bound="c")
+        case.write(channel_addr(k, TAP_INJECT), 0, bound="c")
+        case.read(channel_addr(k, TAP_INJECT), 0, bound="c")
     case.write(CAP_CTRL, 0, bound="c")
     case.model.set_ctrl(3, mu=0, adapt=True)
     case.read(channel_addr(3, DROPS), 0, bound="c")
