@@ -229,7 +229,11 @@ Bench runs are named by their test (``+test=NAME``). Model checks run with
        upset buffered word is overwritten with the stored word before the
        next period uses it.
      - ``idle_reload`` of the review bench, which fails with the reload
-       removed or slowed to one read in 32 cycles
+       removed or slowed to one read in 32 cycles. The sign-off bench
+       cannot show the reload at the ports (*Lacework-ICS test plan*,
+       section What the bench does not cover), and ``overrun`` only checks
+       that injected commits to taps 0 to 4 followed by idle input are
+       counted once each
    * - R3-3
      - A commit in a slot to taps 0 to 4 comes after the buffer was loaded
        for the next period, and reaches it only because the write is
@@ -296,7 +300,11 @@ Bench runs are named by their test (``+test=NAME``). Model checks run with
        bit ignored, kept after the commit, or forwarded into the buffer as
        plain data. ``same_slot_pulses`` found two words in one cycle given
        one ``status_tap_error`` pulse, and passes since ``channel_regs``
-       owes each word a pulse of its own
+       owes each word a pulse of its own. In the sign-off bench,
+       ``overrun`` commits double-bit and single-bit words to taps 0 to 4 of
+       both lanes of every channel, and fails with the second bit ignored
+       in the register port. ``ahb_errors`` reads back the armed second bit
+       in every channel
    * - R3-9
      - With full 7.77 MHz channels and a plain cubic amplifier, the
        intermodulation products centred 8 MHz away spread into a channel with

@@ -164,12 +164,21 @@ Runs
      - DR-2, R2-5, R3-3
    * - ``overrun``
      - Two channels, a burst at 89 cycles for every four strobes, then a
-       clear.
+       clear. Then all four channels, with commits to taps 0 to 4 of both
+       lanes of every channel while idle, each with one or two flipped code
+       bits (``TAP_INJECT``), 100 ns of idle input and 16 strobes.
      - ``DROPS`` equal to the dropped ticks, the overrun pending bits,
        ``irq`` against the mask, write-1-to-clear, ``DROPS`` cleared by a
        write, ``wbo`` equal to the model after the clear, taps 0 to 4 of
-       channel 0 still inactive zero words.
-     - Overrun rule, interrupts
+       channel 0 still inactive zero words. For the injected commits:
+       ``TAP_INJECT`` armed with its second bit and cleared by the commit,
+       ERROR on ``TAP_LO`` and ``TAP_HI`` reads of a double-bit tap and the
+       corrected word from a single-bit tap while idle, ``TAP_ECC`` 0 before
+       the first period and one count per word after it, ``IRQ_PENDING``
+       [7:4] and ``irq``, ``wbo`` equal to the model with every double-bit
+       tap taken as inactive zero, and the double-bit taps read back as
+       inactive zero words with OKAY.
+     - Overrun rule, interrupts, R3-8
    * - ``saturation``
      - All four channels with full-scale tones. Channels 0 and 3 swing e(n)
        from rail to rail through unstable taps of two samples and one
@@ -195,7 +204,8 @@ Runs
        registers, pipelined transfers, an idle transfer, wait states of
        another slave, a SEQ transfer, overruns in two channels.
      - ERROR and OKAY as *Lacework-ICS interface* gives them, field
-       widths and read-back, ``IRQ_PENDING`` write-1-to-clear and ``IRQ_MASK``.
+       widths and read-back (``TAP_INJECT`` of every channel armed with its
+       second bit), ``IRQ_PENDING`` write-1-to-clear and ``IRQ_MASK``.
      - Register map
    * - ``tones``
      - Channel 1 with tones at plus and minus 3.875 MHz in its band and at
@@ -238,9 +248,20 @@ phases check data and not bus timing; every other phase runs it at 2.5 ns.
 What the bench does not cover
 -----------------------------
 
-- No run commits a double-bit tap word, so the uncorrectable tap case
-  (ERROR on read, the tap-error interrupt and ``TAP_ECC`` [31:16]) is not
-  run here. The review bench below covers it.
+- The idle reload of taps 0 to 4 (R3-2) cannot be seen at the ports.
+  Every write of these taps also lands in the buffer, so a reload only
+  rewrites what the entry already holds, and only an upset register would
+  show it. The review bench below covers it. A reload that does not update
+  an entry's corrected flag (mutant 98 of the top's draw) therefore passes
+  every run.
+- The injected commits in ``overrun`` are followed by more than 80 idle
+  cycles, so by the time the first period takes taps 0 to 4 the reload has
+  also rewritten their flags from the tap memory. A buffer that took a
+  wrong flag from the commit itself would be repaired before it is used.
+  Only commits in traffic, where no reload runs, would show that, and no
+  run injects an error into a commit in traffic.
+- Two uncorrectable words found in one cycle (``same_slot_pulses`` of the
+  review bench) are not made in a run.
 - ``DROPS`` and ``TAP_ECC`` saturation, and an event that meets its
   ``IRQ_PENDING`` clear in the same cycle, take too long or too exact a
   timing for a run and are not checked.

@@ -319,6 +319,49 @@ read back as zero words in ``tones``, and ``TAP_ECC`` and ``IRQ_PENDING``
 stay 0, so the entry is overwritten before its first use by a path that we
 have not found. 91 stays a survivor that we cannot explain.
 
+The RTL change that added the second bit of ``TAP_INJECT`` and the idle
+reload of taps 0 to 4 moved the top's draw. The mutant check alone on
+c5745d0 gave 22 of 30 and 13 of 20, with two survivors in the new logic.
+On bb5b0c3, which adds the injected commits to ``overrun`` and the armed
+read-back to ``ahb_errors``, it gives 23 of 30 and 13 of 20 (the mutant
+check alone, ``--only mutants`` on the top's configuration).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - commit
+     - all (bar 26)
+     - control (bar 14)
+     - change
+   * - c5745d0
+     - 22 of 30
+     - 13 of 20
+     - survivors 5 and 98 in the new logic
+   * - bb5b0c3
+     - 23 of 30
+     - 13 of 20
+     - 5 caught by ``ahb_errors`` (``TAP_INJECT`` reads ``0x3F7F``)
+
+Survivor 5 (channel 2's second flip never taken) fails both new checks in
+a copy of the RTL with the mutation made by hand. Survivor 98 (the reload
+of channel 3's entry 0 in lane 1 not updating its corrected flag) passes
+every run, and we expect no port-level run to catch it. Every write of a
+buffered tap (initialization, commit and update) also writes its entry,
+with the flags that the decoder would give the stored word, so the reload
+rewrites the values that the entry already holds. In a hand-made copy with
+the reload dropped for entry 0 of every lane, ``overrun`` and ``capture``
+pass. With the commit's corrected flag also dropped, ``overrun`` fails on
+``TAP_ECC`` (``0x00050004`` for ``0x00050005``), so the run does see the
+flag when neither path sets it. The same reload is the likely answer to
+survivor 91. An entry left at its power-up value would be reloaded from the
+tap memory during the clear after the enable, before the first period uses
+it. This is read from the RTL and was not simulated.
+
+The control bar is therefore still missed by one. The other control
+survivors (91, 97, 101, 104, 106, 109) are the ones read above, in the
+new draw's numbering.
+
 The cross-term stimulus at large fixed weights now runs inside
 ``cubic_echo``, after its measurement. In a copy of the RTL with one bit of
 the imaginary part of channel 1's cross-term register inverted,
