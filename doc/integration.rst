@@ -611,8 +611,8 @@ Known limits
   The cross-terms model only the latter, so one cross-term tap removes
   4.5 dB of channel 0's in-band intermodulation (*Lacework-ICS filter
   design*, section Open points).
-- Top not signed off. The top run ends SIGNOFF OPEN on the rows of
-  ``signoff/pending``:
+- Top not signed off. Its open rows in ``signoff/pending`` are both on the
+  mutant check:
 
   .. list-table::
      :header-rows: 1
@@ -622,8 +622,11 @@ Known limits
        - figure
      * - mutants, all
        - 23 of 30 caught (76.7% against 85%); the seven survivors are
-         judged unable to change a port in legal use, and the last is
-         proved equivalent
+         judged unable to change a port in legal use, one is proved
+         equivalent, and the check cannot try them at this size
+     * - mutants, control
+       - 13 of 20 caught (65% against 70%); the new survivor, in the idle
+         reload of taps 0 to 4, shows only after an upset inside the design
 
 - SRAMs. They are the kit's abstract memories, with typical-only timing and
   power and no layout in the GDS. Their timing and power figures are
