@@ -249,6 +249,26 @@ area is standard-cell area.
      - 0
      - 0
      - 
+   * - closing make signoff on a clean checkout, whole run of the partition (sign-off's own figures): SIGNOFF PASS
+     - c5745d0
+     - channel
+     - sign-off
+     - +4.2
+     - 
+     - +10.9
+     - 
+     - 0
+     - 21,832
+   * - closing make signoff, whole run of the top (sign-off's own figures): SIGNOFF FAIL on mutants alone (22 of 30, 13 of 20)
+     - c5745d0
+     - lacework
+     - sign-off
+     - +47.9
+     - 
+     - +12.0
+     - 
+     - 0
+     - 7,182
 
 Records: *First synthesis and the lane count* (``first_synthesis.rst``),
 *Partition placement timing* (``partition_placement_timing.rst``), *Routed

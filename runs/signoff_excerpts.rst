@@ -1,137 +1,144 @@
 Sign-off report excerpts
 ========================
 
-Short excerpts of the sign-off command's reports, as printed. The full
-reports stay in ``build/signoff``.
+Short excerpts of the sign-off command's reports, as printed, from the
+closing ``make signoff`` on a clean checkout of c5745d0. The full reports
+stay in ``build/signoff``.
 
-Partition, whole run of ab6eeba
--------------------------------
+Partition, closing run
+----------------------
 
-The layout is that of b873c62's flow. The run had the machine to itself but
-for the top's layout trials, and took 61 minutes at ``-j 4``.
+The run took 69 minutes at ``-j 4``, beside a bench job on four threads.
 
 .. code-block:: text
 
    signoff 1.6d: channel (block, asap7)
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 47 s
-   PASS  size         2 of 2 items passed, 49 s
-   PASS  structure    6 of 6 items passed, 64 s
-   PASS  grid         7 of 7 items passed, 64 s
-   PASS  design       14 of 14 items passed, 116 s
-   PASS  crossings    3 of 3 items passed, 195 s
-   PASS  lvs          7 of 7 items passed, 318 s
-   PASS  macros       11 of 11 items passed, 394 s
-   PASS  equiv        6 of 6 items passed, 542 s
-   PASS  electrical   13 of 13 items passed, 862 s
-   PASS  parasitics   3 of 3 items passed, 862 s
-   PASS  slack        36 of 36 items passed, 873 s
-   PASS  corners      13 of 13 items passed, 879 s
-   PASS  rtl          7 of 7 items passed, 1080 s
-   PASS  bench        15 of 15 items passed, 1204 s
-   PASS  routing      6 of 6 items passed, 1617 s
-   PASS  power        3 of 3 items passed, 1718 s
-   PASS  exceptions   3 of 3 items passed, 1727 s
-   PASS  clocks       10 of 10 items passed, 1729 s
-   PASS  constrained  19 of 19 items passed, 1729 s
-   PASS  sdc          22 of 22 items passed, 1729 s
-   PASS  coverage     3 of 3 items passed, 1731 s
-   PASS  ir           2 of 2 items passed, 1878 s
-   PASS  drc          3 of 3 items passed, 2890 s
-   PASS  gatesim      24 of 24 items passed, 3236 s
-   PASS  mutants      2 of 2 items passed, 3662 s
+   PASS  placement    4 of 4 items passed, 51 s
+   PASS  size         2 of 2 items passed, 52 s
+   PASS  structure    6 of 6 items passed, 71 s
+   PASS  grid         7 of 7 items passed, 72 s
+   PASS  design       14 of 14 items passed, 125 s
+   PASS  crossings    3 of 3 items passed, 164 s
+   PASS  equiv        6 of 6 items passed, 304 s
+   PASS  lvs          7 of 7 items passed, 411 s
+   PASS  macros       11 of 11 items passed, 1125 s
+   PASS  electrical   13 of 13 items passed, 1126 s
+   PASS  parasitics   3 of 3 items passed, 1128 s
+   PASS  slack        36 of 36 items passed, 1138 s
+   PASS  corners      13 of 13 items passed, 1142 s
+   PASS  routing      6 of 6 items passed, 1543 s
+   PASS  exceptions   3 of 3 items passed, 1572 s
+   PASS  constrained  19 of 19 items passed, 1573 s
+   PASS  clocks       10 of 10 items passed, 1574 s
+   PASS  sdc          22 of 22 items passed, 1574 s
+   PASS  rtl          7 of 7 items passed, 2200 s
+   PASS  coverage     3 of 3 items passed, 2230 s
+   PASS  power        3 of 3 items passed, 2277 s
+   PASS  bench        15 of 15 items passed, 2358 s
+   PASS  ir           2 of 2 items passed, 2605 s
+   PASS  drc          3 of 3 items passed, 3642 s
+   PASS  gatesim      24 of 24 items passed, 3687 s
+   PASS  mutants      2 of 2 items passed, 4110 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
-   N/A   goals        no [[goal]] has a bound
+   PASS  goals        1 of 1 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       15 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS channel: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
-   figures: power_mw=30.835 period_ns=0.6896 setup_slack_ns=0.007015 hold_slack_ns=0.007851
-            ir_drop_pct=0.296 lines_percent=99.70 branches_percent=99.49 mutants_percent=90.0
-            control_mutants_percent=85.0 placed_cells=142751
+   figures: bench_sample_cycles=90 bench_adjacent_rejection_db=63.155 bench_cancellation_db=23.136
+            synth_cells=78045 die_area_um2=29298 core_area_um2=28911 cell_area_um2=21832
+            wire_length_um=5.21e+05 power_mw=31.865 period_ns=0.6896 setup_slack_ns=0.00424
+            hold_slack_ns=0.010903 timed_endpoints=1.2843e+05 exceptions=4 excepted_endpoints=8
+   SIGNOFF PASS channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Top, whole run of fbad4b4
--------------------------
+Top, closing run
+----------------
 
-The layout is that of 7ce7852's flow, on the partition above. The two open
-checks are listed in ``signoff/pending``, whose reasons sign-off prints after
-each failing item (shortened here).
+The run took 54 minutes at ``-j 8``, on the partition above. Its one failing
+check is the mutant check. At c5745d0 only its full draw had a row in
+``signoff/pending``, whose reason sign-off prints after the item (shortened
+here). The control draw's row was added after this run.
 
 .. code-block:: text
 
    signoff 1.6d: lacework (block, asap7)
-   PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
+   PASS  lock         2 of 2 items passed, 0 s
    PASS  size         2 of 2 items passed, 32 s
-   PASS  structure    7 of 7 items passed, 35 s
+   PASS  structure    7 of 7 items passed, 40 s
    N/A   antenna      the kit has no antenna rules
-   PASS  crossings    10 of 10 items passed, 91 s
-   PASS  design       14 of 14 items passed, 104 s
-   PASS  equiv        6 of 6 items passed, 139 s
-   PASS  placement    4 of 4 items passed, 219 s
-   PASS  bench        16 of 16 items passed, 275 s
-   PASS  coverage     3 of 3 items passed, 329 s
-   PASS  rtl          7 of 7 items passed, 364 s
-   PASS  grid         7 of 7 items passed, 470 s
-   PASS  parasitics   3 of 3 items passed, 477 s
-   OPEN  electrical   11 of 13 items passed, 631 s
-   PASS  constrained  19 of 19 items passed, 716 s
-   PASS  slack        42 of 42 items passed, 716 s
-   PASS  clocks       16 of 16 items passed, 716 s
-   PASS  sdc          23 of 23 items passed, 716 s
-   PASS  exceptions   3 of 3 items passed, 716 s
-   PASS  power        4 of 4 items passed, 719 s
-   PASS  corners      13 of 13 items passed, 719 s
-   PASS  routing      6 of 6 items passed, 721 s
-   PASS  gatesim      24 of 24 items passed, 728 s
-   PASS  macros       11 of 11 items passed, 730 s
-   PASS  ir           2 of 2 items passed, 903 s
-   PASS  lvs          7 of 7 items passed, 1109 s
-   OPEN  mutants      1 of 2 items passed, 1479 s
-   PASS  drc          3 of 3 items passed, 2970 s
+   PASS  crossings    10 of 10 items passed, 90 s
+   PASS  design       14 of 14 items passed, 110 s
+   PASS  placement    4 of 4 items passed, 172 s
+   PASS  equiv        6 of 6 items passed, 173 s
+   PASS  bench        16 of 16 items passed, 227 s
+   PASS  grid         7 of 7 items passed, 273 s
+   PASS  parasitics   3 of 3 items passed, 276 s
+   PASS  electrical   13 of 13 items passed, 277 s
+   PASS  slack        42 of 42 items passed, 278 s
+   PASS  corners      13 of 13 items passed, 284 s
+   PASS  rtl          7 of 7 items passed, 312 s
+   PASS  constrained  19 of 19 items passed, 649 s
+   PASS  clocks       16 of 16 items passed, 649 s
+   PASS  sdc          23 of 23 items passed, 658 s
+   PASS  exceptions   3 of 3 items passed, 660 s
+   PASS  power        4 of 4 items passed, 692 s
+   PASS  coverage     3 of 3 items passed, 696 s
+   PASS  macros       11 of 11 items passed, 697 s
+   PASS  routing      6 of 6 items passed, 734 s
+   PASS  gatesim      24 of 24 items passed, 734 s
+   PASS  ir           2 of 2 items passed, 932 s
+   PASS  lvs          7 of 7 items passed, 1166 s
+   FAIL  mutants      0 of 2 items passed, 1762 s
+   PASS  drc          3 of 3 items passed, 3206 s
    PASS  levels       1 of 1 items passed, 0 s
-   PASS  goals        1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
    N/A   record       16 figures were written to runs/signoff.csv, not compared
-   SIGNOFF OPEN lacework (not signed off): 27 passed; open: mutants, electrical; not applicable: frozen, antenna, rebuilt, faults, record
-   figures: power_mw=143.10 ir_drop_pct=1.115 setup_slack_ns=0.017108 hold_slack_ns=0.012467
-            lines_percent=98.89 branches_percent=99.02 mutants_percent=76.7
-            control_mutants_percent=70.0 placed_cells=55712 all_levels_cells=341961
+   figures: bench_sample_cycles=90 bench_adjacent_rejection_db=63.155 bench_cancellation_db=23.136
+            synth_cells=32155 die_area_um2=1.5952e+05 core_area_um2=1.5861e+05 cell_area_um2=7182.3
+            wire_length_um=3.8829e+05 power_mw=143.25 period_ns=0.6896 setup_slack_ns=0.04789
+            hold_slack_ns=0.012041 timed_endpoints=23852 exceptions=16 excepted_endpoints=460
+            max_delays_ns=13.19
+   SIGNOFF FAIL lacework (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. code-block:: text
+
+   FAIL  mutants      0 of 2 items passed, 1762 s
+           fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
+           fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent) [open: tool: ...]
+           note: survivors were not tried for differences that no output uses: the design is too large
+
+The mutant check alone on the bench of bb5b0c3 (one- and two-bit injections
+into taps 0 to 4 of every lane) reads 23 of 30 and 13 of 20, OPEN with both
+rows pending:
+
+.. code-block:: text
+
+   OPEN  mutants      0 of 2 items passed, 852 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent) [open: tool: ...]
+           fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent) [open: ...]
+
+Top, slack and electrical before the partition's pin buffers
+------------------------------------------------------------
+
+The whole run of fbad4b4 read 80.6 ps on the net from
+``u_channel3/reg_rdata[19]``:
 
 .. code-block:: text
 
    OPEN  electrical   11 of 13 items passed, 631 s
            fail slew/func/SS_aged: 2 pins over; worst load_slew29428/A 0.08063 ns (at most 0.08),
            u_channel3/reg_rdata[19] 0.08054 ns (at most 0.08) [open: ...]
-           fail slew/shift/SS_aged: 2 pins over; ... [open: the same net as slew/func/SS_aged, ...]
-   OPEN  mutants      1 of 2 items passed, 1479 s
-           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent) [open: ...]
-           note: survivors were not tried for differences that no output uses: the design is too large
-           note: survivor 25 (all): rtl/top/xterm_channel.sv:140:
-           u_xterm.u_channel1.g_vector[1].g_bit[2].g_flop.stored_q inverted
 
-A first top run on 64f84b7 stopped on its design check, because the bench
-then held a thirteenth run:
+With the pin buffers the same check passes, and the pending rows had to go:
 
 .. code-block:: text
 
-   FAIL  design       13 of 14 items passed, 92 s
-           fail bench/runs: 13 runs (at most 12)
-
-Partition, routed subset before the ECO margin
-----------------------------------------------
-
-On the layout of the 5 ps ECO margin (2364649's flow) the partition's setup
-missed by 0.8 ps. With the 10 ps margin alone (before the clock-gate change)
-the same subset read:
-
-.. code-block:: text
-
-   PASS  electrical   13 of 13 items passed, 447 s
-   FAIL  slack        36 of 37 items passed, 448 s
-           fail pending/setup/func/SS_aged: nothing fails under the pending row
-           channel:slack:setup/func/SS_aged: remove the row
-   figures: period_ns=0.6896 setup_slack_ns=0.002086 hold_slack_ns=0.009462
+   FAIL  electrical   13 of 15 items passed, 244 s
+           fail pending/slew/func/SS_aged: nothing fails under the pending row
+           lacework:electrical:slew/func/SS_aged: remove the row
+   PASS  slack        42 of 42 items passed, 245 s
