@@ -344,16 +344,20 @@ the package and the bumps comes on top of it.
      - run
    * - partition
      - 0.5%
-     - 0.30% (2.07 mV at 30.8 mW)
-     - partition run
+     - 0.30% (2.12 mV at 31.9 mW)
+     - closing run of c5745d0
    * - top, from the bumps to the partitions' M7 pins
      - 1.5%
-     - 1.11% (7.80 mV at 143.1 mW, each partition taken at 31.1 mW)
-     - top run
+     - 1.05% (7.33 mV at 143.2 mW, each partition taken at 31.1 mW)
+     - closing run of c5745d0
 
-Sign-off's power figure for the whole block on the workload is 143.1 mW
-(top run). At TT with every channel disabled, standard-cell power is
-8.16 mW against 183.11 mW at full load (layout checks, SRAMs aside).
+Sign-off's power figure for the whole block on the workload is 143.2 mW
+(closing run). The top's IR analysis takes each partition at 31.1 mW,
+while the partition's own closing run reads 31.9 mW, so the top's drop is
+read about 2.5% low on the partitions' share. It was not run again. At TT
+with every channel disabled, standard-cell power is 7.58 mW against
+191.37 mW at full load (layout checks on the layouts of b50f618, SRAMs
+aside).
 
 Hand-off views
 --------------
