@@ -112,3 +112,26 @@ first buffers now see a strong edge at every partition output.
 Not done here: the top's input nets into the partitions were not measured
 again once the partition's pins had buffers, and the aim of 14 ps rests on
 one routed layout.
+
+Closing run
+-----------
+
+``make signoff`` on a clean checkout of c5745d0 rebuilt both levels to GDS
+with the ECO stage, byte for byte the layouts of b50f618, and ran both whole
+runs with ``--record`` and the own checks. The partition ends SIGNOFF PASS
+(setup +4.2 ps, hold +10.9 ps, IR 0.30%, 145,216 placed cells). The top
+ends SIGNOFF FAIL on the mutant check alone, 22 of 30 and 13 of 20: the
+control draw holds a new survivor in the idle reload of taps 0 to 4
+(R3-2), which no stimulus at the ports can reach, and it had no pending row
+at c5745d0. Everything else passes at the top, its transition at 72.7 ps.
+
+What went unchecked or was not as asked:
+
+- The run did not have the machine to itself. A bench job on four threads
+  ran beside the partition's run, and the mutant checks of the later bench
+  beside the top's.
+- A first ``make signoff`` in the same checkout asked for a release with
+  ``--record``, which the sign-off command refuses. It built the layouts
+  and stopped, and the second call ran the whole runs.
+- No whole top run was made on the later tree with both mutant rows
+  pending. The mutant check alone reads OPEN there.
