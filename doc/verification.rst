@@ -250,9 +250,16 @@ proofs (whether a survivor changes an output at all) never finish. In the
 run of 23386e2 both were stopped by the machine's memory limit, because the
 proof's model maps the delay lines of the four partitions' channel filters
 (arrays of 242 words with 363 fixed-index reads each) into multiplexer trees,
-as the partition's rtl check does (``signoff/pending``). Every survivor
+as the partition's rtl check does (``signoff/pending``). Since the delay
+lines became packed arrays the model is read, but each mutant's proof runs
+under a fixed limit of 20 s of CPU time, which the configuration's
+``patience`` does not raise, and the top's miter has 251,092 latches and
+2.8 million AND nodes. None of the 50 proofs ended in the closing run of
+ad50e1b, nor in a mutant check alone with ``patience = 10``. Every survivor
 below therefore counts. We read each one against the RTL and the
-specification.
+specification. The numbers are those of the closing run of ad50e1b, one
+higher from 6 on than in the earlier runs, where number 5 now falls in the
+logic of ``TAP_INJECT``'s second bit.
 
 .. list-table::
    :header-rows: 1
@@ -266,31 +273,31 @@ specification.
      - The head register changes only when it is loaded, so the output
        register takes the same value one cycle later, and only a flush
        makes them differ. The up mixer reads the output only with its valid.
-   * - 6
+   * - 7
      - bit 29 of channel 2's capture arrival word (``CAP_TX``) set while no
        sample arrives
      - The capture writes the word in the cycle after its load, and the
        group clock is open in a start's cycle, so the written word is
        always the loaded one.
-   * - 9
+   * - 10
      - the schedule's initialization write of channel 2 without reset
      - It adds one zero write of tap 0 in the first cycle after the release.
        During the reset the memory enables are held low.
-   * - 13
+   * - 14
      - first stage of event 3's echo synchronizer without reset
      - The echo falls within three fabric cycles of the flag's reset, so a
        core reset of the required four fabric cycles clears the stage
        before the release. Only a shorter reset, outside the interface,
        would show it.
-   * - 18
+   * - 19
      - bit 11 of the error word that channel 3 uses in the first period
        after a clear
      - Every history word is zero in that period, so every update is zero.
-   * - 21
+   * - 22
      - a kept row of a Booth product in channel 3's ``u_hb_int1`` loaded in
        every cycle
      - The second stage reads the row only in the cycle after its load.
-   * - 25
+   * - 26
      - bit 2 of channel 1's cross-term sum vector inverted
      - A 4 LSB error ahead of the 9-bit rounding. The carry vector and the
        rounding constants have no bits below bit 4, so no carry from bits 0
