@@ -10,12 +10,12 @@ north edge. The ports and registers are specified in *Lacework-ICS
 interface*, and the design in *Lacework-ICS specification*. These notes
 give what an integrator needs beyond those two documents.
 
-Figures name their run. "Reference build" is the reference build of commit
-9f7c2ea, from synthesis to the final stage at both levels. "Partition run"
-and "top run" are the whole sign-off runs of commits ab6eeba and fbad4b4,
-and "layout checks" are the flat-timing, trunk and idle-power checks on the
-layouts of b873c62 (partition) and 7ce7852 (top), which later commits leave
-unchanged (*Lacework-ICS layout checks*).
+Figures name their run. "Closing run" is ``make signoff`` on a clean
+checkout of ad50e1b (release 1.0), which lays out both levels to GDS and
+runs both whole sign-off runs and the project's own checks.
+"Reference build" is the build of commit 9f7c2ea, from synthesis to the
+final stage at both levels. The layouts of b50f618 are byte for byte those
+of the closing run.
 
 Outline and pins
 ----------------
@@ -345,18 +345,17 @@ the package and the bumps comes on top of it.
    * - partition
      - 0.5%
      - 0.30% (2.12 mV at 31.9 mW)
-     - closing run of c5745d0
+     - closing run of ad50e1b
    * - top, from the bumps to the partitions' M7 pins
      - 1.5%
-     - 1.05% (7.33 mV at 143.2 mW, each partition taken at 31.1 mW)
-     - closing run of c5745d0
+     - 1.07% (7.52 mV at 146.4 mW, each partition taken at 31.9 mW)
+     - power and IR checks alone on the layouts of ad50e1b, at 7c9fc14
 
 Sign-off's power figure for the whole block on the workload is 143.2 mW
-(closing run). The top's IR analysis takes each partition at 31.1 mW,
-while the partition's own closing run reads 31.9 mW, so the top's drop is
-read about 2.5% low on the partitions' share. It was not run again. At TT
+(closing run of ad50e1b, each partition taken at 31.1 mW; 146.4 mW with
+the partition's own 31.9 mW). At TT
 with every channel disabled, standard-cell power is 7.58 mW against
-191.37 mW at full load (layout checks on the layouts of b50f618, SRAMs
+191.37 mW at full load (idle-power check of the closing run of ad50e1b, SRAMs
 aside).
 
 Hand-off views
@@ -627,7 +626,7 @@ Known limits
      * - mutants, all
        - 23 of 30 caught (76.7% against 85%); the seven survivors are
          judged unable to change a port in legal use, one is proved
-         equivalent, and the check cannot try them at this size
+         equivalent, and the check's proofs cannot decide them at this size
      * - mutants, control
        - 13 of 20 caught (65% against 70%); the new survivor, in the idle
          reload of taps 0 to 4, shows only after an upset inside the design

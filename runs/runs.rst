@@ -269,9 +269,50 @@ area is standard-cell area.
      - 
      - 0
      - 7,182
+   * - closing make signoff on a clean checkout, alone on the machine, whole run of the partition (sign-off's own figures): SIGNOFF PASS
+     - ad50e1b (release 1.0)
+     - channel
+     - sign-off
+     - +4.2
+     - 
+     - +10.9
+     - 
+     - 0
+     - 21,832
+   * - closing make signoff, whole run of the top (sign-off's own figures): SIGNOFF OPEN on mutants alone (23 of 30, 13 of 20, both pending)
+     - ad50e1b (release 1.0)
+     - lacework
+     - sign-off
+     - +47.9
+     - 
+     - +12.0
+     - 
+     - 0
+     - 7,182
+   * - make release, partition: SIGNOFF PASS (29 checks)
+     - ad50e1b (release 1.0)
+     - channel
+     - release sign-off
+     - +4.2
+     - 
+     - +10.9
+     - 
+     - 0
+     - 21,832
+   * - make release, top: SIGNOFF FAIL on mutants alone (23 of 30, 13 of 20)
+     - ad50e1b (release 1.0)
+     - lacework
+     - release sign-off
+     - +47.9
+     - 
+     - +12.0
+     - 
+     - 0
+     - 7,182
 
 Records: *First synthesis and the lane count* (``first_synthesis.rst``),
 *Partition placement timing* (``partition_placement_timing.rst``), *Routed
 partition ECO and the power run* (``routed_eco.rst``), *Partition sign-off
 and the top's clock* (``partition_signoff_top_clock.rst``), *Partition pin
-buffers and the top's register branches* (``port_buffers_top_tree.rst``).
+buffers and the top's register branches* (``port_buffers_top_tree.rst``),
+*Closing run and release 1.0* (``closing_release.rst``).

@@ -2,47 +2,48 @@ Sign-off report excerpts
 ========================
 
 Short excerpts of the sign-off command's reports, as printed, from the
-closing ``make signoff`` on a clean checkout of c5745d0. The full reports
-stay in ``build/signoff``.
+closing ``make signoff`` on a clean checkout of ad50e1b (release 1.0),
+alone on the machine. Notes are left out, and a pending row's reason is
+shortened to ``...``. The full reports stay in ``build/signoff``.
 
 Partition, closing run
 ----------------------
 
-The run took 69 minutes at ``-j 4``, beside a bench job on four threads.
+The run took 58 minutes at ``-j 4``.
 
 .. code-block:: text
 
    signoff 1.6d: channel (block, asap7)
-   N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
    PASS  lock         2 of 2 items passed, 0 s
    N/A   antenna      the kit has no antenna rules
-   PASS  placement    4 of 4 items passed, 51 s
-   PASS  size         2 of 2 items passed, 52 s
-   PASS  structure    6 of 6 items passed, 71 s
-   PASS  grid         7 of 7 items passed, 72 s
-   PASS  design       14 of 14 items passed, 125 s
-   PASS  crossings    3 of 3 items passed, 164 s
-   PASS  equiv        6 of 6 items passed, 304 s
-   PASS  lvs          7 of 7 items passed, 411 s
-   PASS  macros       11 of 11 items passed, 1125 s
-   PASS  electrical   13 of 13 items passed, 1126 s
-   PASS  parasitics   3 of 3 items passed, 1128 s
-   PASS  slack        36 of 36 items passed, 1138 s
-   PASS  corners      13 of 13 items passed, 1142 s
-   PASS  routing      6 of 6 items passed, 1543 s
-   PASS  exceptions   3 of 3 items passed, 1572 s
-   PASS  constrained  19 of 19 items passed, 1573 s
-   PASS  clocks       10 of 10 items passed, 1574 s
-   PASS  sdc          22 of 22 items passed, 1574 s
-   PASS  rtl          7 of 7 items passed, 2200 s
-   PASS  coverage     3 of 3 items passed, 2230 s
-   PASS  power        3 of 3 items passed, 2277 s
-   PASS  bench        15 of 15 items passed, 2358 s
-   PASS  ir           2 of 2 items passed, 2605 s
-   PASS  drc          3 of 3 items passed, 3642 s
-   PASS  gatesim      24 of 24 items passed, 3687 s
-   PASS  mutants      2 of 2 items passed, 4110 s
+   PASS  placement    4 of 4 items passed, 36 s
+   PASS  size         2 of 2 items passed, 38 s
+   PASS  grid         7 of 7 items passed, 52 s
+   PASS  structure    6 of 6 items passed, 62 s
+   PASS  design       14 of 14 items passed, 106 s
+   PASS  lvs          7 of 7 items passed, 246 s
+   PASS  crossings    3 of 3 items passed, 264 s
+   PASS  equiv        6 of 6 items passed, 476 s
+   PASS  parasitics   3 of 3 items passed, 636 s
+   PASS  electrical   13 of 13 items passed, 637 s
+   PASS  slack        36 of 36 items passed, 646 s
+   PASS  corners      13 of 13 items passed, 653 s
+   PASS  exceptions   3 of 3 items passed, 1071 s
+   PASS  clocks       10 of 10 items passed, 1072 s
+   PASS  constrained  19 of 19 items passed, 1072 s
+   PASS  sdc          22 of 22 items passed, 1072 s
+   PASS  coverage     3 of 3 items passed, 1320 s
+   PASS  bench        15 of 15 items passed, 1332 s
+   PASS  macros       11 of 11 items passed, 1438 s
+   PASS  rtl          7 of 7 items passed, 1515 s
+   PASS  power        3 of 3 items passed, 1580 s
+   PASS  routing      6 of 6 items passed, 1793 s
+   PASS  ir           2 of 2 items passed, 1876 s
+   PASS  drc          3 of 3 items passed, 2995 s
+   PASS  gatesim      24 of 24 items passed, 3001 s
+   PASS  mutants      2 of 2 items passed, 3482 s
    N/A   levels       no macro is a hardened block with a gds and no netlist
    PASS  goals        1 of 1 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -56,44 +57,44 @@ The run took 69 minutes at ``-j 4``, beside a bench job on four threads.
 Top, closing run
 ----------------
 
-The run took 54 minutes at ``-j 8``, on the partition above. Its one failing
-check is the mutant check. At c5745d0 only its full draw had a row in
-``signoff/pending``, whose reason sign-off prints after the item (shortened
-here). The control draw's row was added after this run.
+The run took 50 minutes at ``-j 8``, on the partition above. Its one open
+check is the mutant check, with both draws in ``signoff/pending``.
 
 .. code-block:: text
 
    signoff 1.6d: lacework (block, asap7)
+   PASS  lock         2 of 2 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
    N/A   frozen       the configuration freezes nothing
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  size         2 of 2 items passed, 32 s
-   PASS  structure    7 of 7 items passed, 40 s
+   PASS  size         2 of 2 items passed, 31 s
+   PASS  structure    7 of 7 items passed, 37 s
    N/A   antenna      the kit has no antenna rules
-   PASS  crossings    10 of 10 items passed, 90 s
-   PASS  design       14 of 14 items passed, 110 s
-   PASS  placement    4 of 4 items passed, 172 s
-   PASS  equiv        6 of 6 items passed, 173 s
-   PASS  bench        16 of 16 items passed, 227 s
-   PASS  grid         7 of 7 items passed, 273 s
-   PASS  parasitics   3 of 3 items passed, 276 s
-   PASS  electrical   13 of 13 items passed, 277 s
-   PASS  slack        42 of 42 items passed, 278 s
-   PASS  corners      13 of 13 items passed, 284 s
-   PASS  rtl          7 of 7 items passed, 312 s
-   PASS  constrained  19 of 19 items passed, 649 s
-   PASS  clocks       16 of 16 items passed, 649 s
-   PASS  sdc          23 of 23 items passed, 658 s
-   PASS  exceptions   3 of 3 items passed, 660 s
-   PASS  power        4 of 4 items passed, 692 s
-   PASS  coverage     3 of 3 items passed, 696 s
-   PASS  macros       11 of 11 items passed, 697 s
-   PASS  routing      6 of 6 items passed, 734 s
-   PASS  gatesim      24 of 24 items passed, 734 s
-   PASS  ir           2 of 2 items passed, 932 s
-   PASS  lvs          7 of 7 items passed, 1166 s
-   FAIL  mutants      0 of 2 items passed, 1762 s
-   PASS  drc          3 of 3 items passed, 3206 s
+   PASS  crossings    10 of 10 items passed, 81 s
+   PASS  design       14 of 14 items passed, 108 s
+   PASS  equiv        6 of 6 items passed, 195 s
+   PASS  placement    4 of 4 items passed, 211 s
+   PASS  parasitics   3 of 3 items passed, 272 s
+   PASS  electrical   13 of 13 items passed, 273 s
+   PASS  slack        42 of 42 items passed, 274 s
+   PASS  corners      13 of 13 items passed, 280 s
+   PASS  bench        16 of 16 items passed, 295 s
+   PASS  grid         7 of 7 items passed, 432 s
+   PASS  constrained  19 of 19 items passed, 665 s
+   PASS  clocks       16 of 16 items passed, 666 s
+   PASS  exceptions   3 of 3 items passed, 678 s
+   PASS  sdc          23 of 23 items passed, 704 s
+   PASS  coverage     3 of 3 items passed, 710 s
+   PASS  gatesim      24 of 24 items passed, 725 s
+   PASS  macros       11 of 11 items passed, 732 s
+   PASS  routing      6 of 6 items passed, 752 s
+   PASS  rtl          7 of 7 items passed, 773 s
+   PASS  power        4 of 4 items passed, 799 s
+   PASS  ir           2 of 2 items passed, 992 s
+   PASS  lvs          7 of 7 items passed, 1118 s
+   OPEN  mutants      0 of 2 items passed, 1453 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent) [open: ...]
+           fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent) [open: ...]
+   PASS  drc          3 of 3 items passed, 2961 s
    PASS  levels       1 of 1 items passed, 0 s
    PASS  goals        2 of 2 items passed, 0 s
    N/A   faults       no [[fault]] is listed for this run
@@ -103,24 +104,26 @@ here). The control draw's row was added after this run.
             wire_length_um=3.8829e+05 power_mw=143.25 period_ns=0.6896 setup_slack_ns=0.04789
             hold_slack_ns=0.012041 timed_endpoints=23852 exceptions=16 excepted_endpoints=460
             max_delays_ns=13.19
-   SIGNOFF FAIL lacework (not signed off): 28 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+   SIGNOFF OPEN lacework (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+Release runs
+------------
+
+``make release`` on the same checkout, partition and then top:
 
 .. code-block:: text
 
-   FAIL  mutants      0 of 2 items passed, 1762 s
+   signoff 1.6d: channel (block, asap7)
+   PASS  mutants      2 of 2 items passed, 3307 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS channel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+   signoff 1.6d: lacework (block, asap7)
+   FAIL  mutants      0 of 2 items passed, 1697 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
            fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent)
-           fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent) [open: tool: ...]
-           note: survivors were not tried for differences that no output uses: the design is too large
-
-The mutant check alone on the bench of bb5b0c3 (one- and two-bit injections
-into taps 0 to 4 of every lane) reads 23 of 30 and 13 of 20, OPEN with both
-rows pending:
-
-.. code-block:: text
-
-   OPEN  mutants      0 of 2 items passed, 852 s
-           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent) [open: tool: ...]
-           fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent) [open: ...]
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL lacework (not signed off): 29 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, faults
 
 Top, slack and electrical before the partition's pin buffers
 ------------------------------------------------------------
