@@ -94,6 +94,10 @@ proc read_constraints {} {
   read_sdc $::env(PNR_SDC)
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use
+
+  # With the buffer choice pruned, the repairs build two INVx1 where one
+  # BUFx2 serves, some 17,000 such pairs in the partition.
+  set_opt_config -disable_buffer_pruning 1
 }
 
 proc save_stage {name} {
