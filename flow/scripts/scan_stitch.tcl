@@ -75,6 +75,37 @@ proc sorted_by_band {items band_height} {
   return $ordered
 }
 
+# Flops on one clock net (a gate's output, or the port's net) follow one
+# another in a chain, so that a link joins flops whose clock arrives at
+# the same time and needs no hold buffer. The nets come in serpentine
+# order of their flops' centre, and each net's flops in serpentine order.
+proc sorted_by_clock_net {insts band_height} {
+  array set members {}
+  foreach inst $insts {
+    lappend members([[[$inst findITerm CLK] getNet] getName]) $inst
+  }
+  set groups {}
+  foreach net [lsort [array names members]] {
+    set sum_x 0
+    set sum_y 0
+    set items {}
+    foreach inst $members($net) {
+      lassign [centre $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend items [list $x $y $inst]
+    }
+    set count [llength $items]
+    lappend groups [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] \
+      [sorted_by_band $items $band_height]]
+  }
+  set ordered {}
+  foreach group [sorted_by_band $groups $band_height] {
+    lappend ordered {*}$group
+  }
+  return $ordered
+}
+
 # SCAN FLOPS BY CLOCK
 set band_height [expr {round($scan_band_height * $dbu)}]
 array set domain_flops {}
@@ -145,11 +176,7 @@ foreach group $scan_groups {
     error "no scan flops on $clock"
   }
   set unclaimed [lsearch -all -inline -not -exact $unclaimed $clock]
-  set items {}
-  foreach inst $domain_flops($clock) {
-    lappend items [concat [centre $inst] $inst]
-  }
-  set ordered [sorted_by_band $items $band_height]
+  set ordered [sorted_by_clock_net $domain_flops($clock) $band_height]
   set total [llength $ordered]
   set count [llength $chains]
   for {set k 0} {$k < $count} {incr k} {
