@@ -39,11 +39,13 @@ set cut_pitch_m6_m7 0.078
 set signal_layers M2-M6
 set clock_layers M4-M6
 set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}   ;# kOhm/um, from the extraction rules
+set route_slew_margin 10        ;# percent, for what detailed routing adds to global routes
 
 # PLACEMENT
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 set place_density 0.68
 set place_seed 7
+set recover_power_pct 0
 
 # SCAN
 set scan_groups {{core_clk {0 1 2 3 4 5 6 7}}}
@@ -51,7 +53,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
 set scan_tree_fanout 24
-set scan_buffer BUFx4_ASAP7_75t_R
+set scan_buffer BUFx8_ASAP7_75t_R   ;# a BUFx4 leaf broke 80 ps on global routes, and repair doubled the tree
 set sync_first_stage_pattern {stage1}
 set scan_band_height 8.1        ;# serpentine band for ordering by location
 

@@ -47,11 +47,13 @@ set cut_pitch_m8_m9 0.114
 set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}   ;# kOhm/um, from the extraction rules
+set route_slew_margin 20       ;# extraction read long nets across the centre column 16% over global routes
 
 # PLACEMENT
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 set place_density 0.55
 set place_seed 7
+set recover_power_pct 50       ;# slack left after placement is given back for area
 
 # SCAN
 set scan_groups {{core_clk {32 33 34}} {fabric_clk {35}}}
@@ -59,7 +61,7 @@ set scan_in_port scan_in
 set scan_out_port scan_out
 set scan_enable_port scan_en
 set scan_tree_fanout 24
-set scan_buffer BUFx4_ASAP7_75t_R
+set scan_buffer BUFx8_ASAP7_75t_R
 set sync_first_stage_pattern {stage1}
 set scan_band_height 8.1
 

@@ -98,7 +98,7 @@ puts "$stronger clock drivers made stronger"
 # the scan enable tree and the scan inputs as they are. They are let free
 # for this repair and held again after it.
 unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
-repair_design
+repair_design -slew_margin $route_slew_margin
 read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
 
