@@ -61,3 +61,10 @@ reason = "scan flops are swapped in and the chains stitched in layout, and the R
 scheme = "static"
 from = ["scan_en"]
 reason = "scan_en is held by case analysis in each mode and changes only between modes"
+
+# LAYOUT SIZE
+# Release 1.0 placed 145,216 cells, most of them repair inverter pairs and
+# hold buffers on scan links.
+[[goal]]
+figure = "placed_cells"
+max = 128000
