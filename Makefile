@@ -112,6 +112,7 @@ ci:
 	$(MAKE) ci-mutants-channel
 	$(MAKE) ci-mutants-lacework
 	$(MAKE) review-bench
+	$(MAKE) survivor-proofs
 	$(MAKE) -j 4 handoff
 
 # Sign-off finds its corners' libraries before it runs the bench.
