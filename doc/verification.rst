@@ -305,10 +305,39 @@ logic of ``TAP_INJECT``'s second bit.
        proves a synthesized ``xterm_channel`` with that bit inverted equal
        to the original, and finds bit 4 inverted not equal.
 
-The bar of 26 therefore cannot be met by a better bench with this draw: the
-seven survivors change the top's ports only outside the interface, or not
-at all. The check would need its proofs to finish at the top to set them
-aside. The new checks of every cycle (``irq`` under a zero mask, strobes
+We prove the survivors one by one on the module that holds the mutation
+and the logic that reads the mutated signal (``make survivor-proofs``,
+``tests/survivors``). Each miter gives an original and a mutated copy the
+same inputs and the same power-up state, and states every legal-use rule
+as an assumption.
+
+- Survivors 2 and 22 pass by k-induction of depth 3 in seconds. Survivor 2
+  needs only the same power-up. Survivor 22 assumes that ``enable[1]``
+  follows ``enable[0]`` by one cycle, as ``fir_folded`` drives them, which
+  is not proved on ``fir_folded`` itself.
+- Survivor 7 passes by PDR with its group clock gate and the capture
+  memories cut, in about 7 minutes.
+- Survivor 14 passes by PDR with two free clocks, but only with a
+  clock-ratio assumption (one core edge between two fabric edges) beside
+  the reset rule of 4 core and 4 fabric cycles. With the reset rule alone, a
+  trace with every fabric edge ahead of the first core edge reaches the
+  output. The ratio holds at 1.45 GHz against 400 MHz. In shift mode both
+  clocks run at 100 MHz, where it holds only while they do not drift.
+- Survivor 10 is not proved. PDR on the schedule and lane 0 reports a tap
+  read that differs at the first read after the initialization, and the
+  trace could not be written. We have not explained it, so this survivor
+  may change a port, and the reading in the table above is not confirmed.
+- Survivor 19 is not proved. Its error word reaches both product trees of
+  every lane, and no miter of that size has been run.
+
+A case that stores survivor 22's row bit inverted must end in a
+counterexample, and does.
+
+Five of the seven survivors (2, 7, 14, 22 and 26) are therefore proved to
+change no output in legal use, and no bench can catch them. A bench that
+caught both 10 and 19 would give 25 of 30, still under the bar of 26, so
+the bar cannot be met with this draw. The check would need its own proofs
+to finish at the top to set the proved survivors aside. The new checks of every cycle (``irq`` under a zero mask, strobes
 after a reset's release) and the review cases catch none of the seven,
 which agrees with the reading above. Mutant 44 of the pool (a mask bit of
 ``irq`` stuck at 1), which the draw does not reach, fails the new ``irq``
