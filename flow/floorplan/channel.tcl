@@ -45,7 +45,6 @@ set route_slew_margin 10        ;# percent, for what detailed routing adds to gl
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 set place_density 0.68
 set place_seed 7
-set recover_power_pct 0
 
 # SCAN
 set scan_groups {{core_clk {0 1 2 3 4 5 6 7}}}
@@ -58,6 +57,7 @@ set sync_first_stage_pattern {stage1}
 set scan_band_height 8.1        ;# serpentine band for ordering by location
 
 # CLOCK TREE
+set cts_repair_args {}
 set root_clock_gate u_root_gate.u_icg
 set clock_trunk_ends {{u_root_gate.u_icg CLK}}
 set clock_trunk_layers M5-M6

@@ -53,7 +53,6 @@ set route_slew_margin 20       ;# extraction read long nets across the centre co
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 set place_density 0.55
 set place_seed 7
-set recover_power_pct 50       ;# slack left after placement is given back for area
 
 # SCAN
 set scan_groups {{core_clk {32 33 34}} {fabric_clk {35}}}
@@ -66,6 +65,7 @@ set sync_first_stage_pattern {stage1}
 set scan_band_height 8.1
 
 # CLOCK TREE
+set cts_repair_args {-skip_vt_swap}   ;# after the tree, threshold swaps took SLVT from 16% to 50% of the cells
 set clock_trunk_ends {{u_channel* core_clk}}
 set clock_trunk_layers M6-M7
 set clock_wire_layer M5

@@ -215,7 +215,7 @@ estimate_parasitics -placement
 read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]
 repair_design
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin {*}$cts_repair_args
 detailed_placement
 check_placement -verbose
 

@@ -19,13 +19,6 @@ improve_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
-
-# AREA RECOVERY
-if {$recover_power_pct > 0} {
-  estimate_parasitics -placement
-  repair_timing -recover_power $recover_power_pct
-  detailed_placement
-}
 check_placement -verbose
 
 # REPORTS
