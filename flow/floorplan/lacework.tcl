@@ -48,6 +48,7 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}   ;# kOhm/um, from the extraction rules
 set route_slew_margin 20       ;# extraction read long nets across the centre column 16% over global routes
+set route_slew_passes 2
 
 # PLACEMENT
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}

@@ -104,6 +104,17 @@ set_propagated_clock [all_clocks]
 
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
+
+# Legalization can move a repeater far from where the repair put it, in
+# the narrow column between the partitions, so the top repairs slew once
+# more on the legal places.
+if {$route_slew_passes > 1} {
+  unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
+  repair_design -slew_margin $route_slew_margin
+  read_sdc $::env(PNR_SDC)
+  set_propagated_clock [all_clocks]
+  detailed_placement
+}
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose
 
