@@ -312,9 +312,13 @@ chain inverts the shifted data. Flops with an asynchronous reset, the
 reset synchronizers' four at the top, have no twin and stay out of the
 chains.
 
-After a first global placement the flops of each clock are ordered along
-serpentine bands 8.1 um high, east in even bands and west in odd ones, and
-cut into chains of equal length. No chain ends on a synchronizer's first
+After a first global placement the flops of each clock are grouped by
+the clock net at their CLK pin (the output of a clock gate, or the clock
+port's net), so that neighbours in a chain share a leaf of the clock tree
+and their link needs no hold buffer. The groups follow one another along
+serpentine bands 8.1 um high, east in even bands and west in odd ones, by
+the centre of their flops, and the flops of each group follow the same
+bands. The order is then cut into chains of equal length. No chain ends on a synchronizer's first
 stage: a flop named ``stage1`` or one whose D comes from a flop of the
 other clock is moved away from the end. Each chain runs from its own
 ``scan_in`` bit to the ``scan_out`` bit of the same number, and the tie
@@ -342,7 +346,7 @@ cell that drove that output in the RTL is removed.
      - 179
 
 Every SE pin and the clock gates' test enables hang on a tree of buffers
-from ``scan_en``, each driving 24 nearby pins (three levels in a
+from ``scan_en``, each a BUFx8 driving 24 nearby pins (three levels in a
 partition, two at the top). ``scan_en`` is constant in both modes, so no
 timing repair guards the tree, and without care repair rebuilds it into
 chains of buffers dozens deep. The tree is therefore marked do-not-touch
@@ -352,15 +356,20 @@ Placement
 ---------
 
 Global placement is timing driven at a target density of 0.68 in a
-partition and 0.55 at the top, and is followed by electrical repair, setup
-repair, a second electrical repair and legalization. Timing at this stage
-is at SS_aged with ideal clocks, the constraints' uncertainty and 5% OCV.
+partition and 0.55 at the top. It weights nets by timing but adds no
+buffers of its own, because its repair planned a buffer tree for every net.
+It is followed by electrical repair, setup repair, a second electrical
+repair and legalization, and at the top by area recovery on the slack that
+is left. Every repair chooses from the full list of buffers, since with a
+pruned list it builds two INVx1 where one BUFx2 serves. Timing at this
+stage is at SS_aged with ideal clocks, the constraints' uncertainty and 5%
+OCV.
 
-Scan swap adds 13% to the cell area of a partition, and the timing-driven
-placement's own repair another 22%, mostly buffers for slew and the
-high-fanout nets that synthesis leaves to layout. A partition that starts
-at 63% therefore ends placement at about 83%. The top's own cells fill
-about a third of the column and channels.
+In a partition, scan swap takes utilization from 63% to 71% and the
+placement repairs take it to 77%, mostly with buffers for slew. Most of
+these sit on full adder and flop outputs, because FAx1 reaches the 80 ps
+limit at 1.5 fF and SDFHx1 at about 4 fF at SS_aged. The top's own cells fill about a third of
+the column and channels.
 
 Floorplan check
 ---------------

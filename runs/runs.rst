@@ -309,10 +309,61 @@ area is standard-cell area.
      - 
      - 0
      - 7,182
+   * - trials, not kept: inverters barred from the repairs, synthesis without FAx1, settings of the placer's repair, larger scan flops, the top with the placer's repair
+     - scratch copies of 982bcfb
+     - both
+     - placement to GDS
+     - channel -58 to +9 at GDS
+     - 
+     - 
+     - 
+     - 
+     - channel 20,919 to 22,056
+   * - full buffer list, placer without its own repair, chains by clock net, top area recovery, slew margin on global routes
+     - c38c6df
+     - both
+     - routed, GDS; sign-off slack and electrical
+     - channel +1.83 (sign-off +2.8), top +10.23 (sign-off +13.9)
+     - 0
+     - channel +10.17 (sign-off +10.4), top +11.73 (sign-off +11.7)
+     - 0
+     - 0
+     - channel 21,304, top 7,179
+   * - make signoff in the working checkout, whole run of the partition (sign-off's own figures): SIGNOFF PASS
+     - c38c6df
+     - channel
+     - sign-off
+     - +2.8
+     - 
+     - +10.4
+     - 
+     - 0
+     - 21,304
+   * - make signoff in the working checkout, whole run of the top (sign-off's own figures): SIGNOFF OPEN on mutants alone (23 of 30, 13 of 20, both pending)
+     - c38c6df
+     - lacework
+     - sign-off
+     - +13.9
+     - 
+     - +11.7
+     - 
+     - 0
+     - 7,179
+   * - top without threshold swaps after the tree, no area recovery; then a second slew repair on global routes
+     - 5b3f2f4, c412793
+     - lacework
+     - routed, GDS; sign-off slack and electrical: 5, then 3 slew misses
+     - +12.42 (sign-off +18.7), +13.40 (sign-off +19.1)
+     - 0
+     - +11.92 (sign-off +11.9), +11.93 (sign-off +11.9)
+     - 0
+     - 0
+     - 7,073
 
 Records: *First synthesis and the lane count* (``first_synthesis.rst``),
 *Partition placement timing* (``partition_placement_timing.rst``), *Routed
 partition ECO and the power run* (``routed_eco.rst``), *Partition sign-off
 and the top's clock* (``partition_signoff_top_clock.rst``), *Partition pin
 buffers and the top's register branches* (``port_buffers_top_tree.rst``),
-*Closing run and release 1.0* (``closing_release.rst``).
+*Closing run and release 1.0* (``closing_release.rst``), *Repair and
+scan-link waste* (``layout_recovery.rst``).
