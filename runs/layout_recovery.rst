@@ -321,9 +321,12 @@ routes), with ``signoff run --only slack,electrical`` alone:
      - 3 pins over, up to 85.4 ps
 
 The pins over the limit are on the scan inputs that run from the top's
-pins to the partitions. Each repeater there is a BUFx2 chosen on global
-routes, and the routed wire behind it is 40 um or more. We have not found
-why the repair's estimate is so far below the extracted slew on these nets.
+pins to the partitions, behind repeaters chosen on global routes with
+40 um or more of routed wire after them. A trial that kept BUFx2 out of
+the repairs on global routes still left two pins over (87.2 ps at channel
+0's scan input, behind a BUFx12 in the first such layout), so the weak
+repeater is not the cause. We have not found why the repair's estimate
+is so far below the extracted slew on these nets.
 The top of c412793 has not had a whole run, so its power is not measured.
 
 Chains are still ordered before the clock tree, so 1,615 links inside the
