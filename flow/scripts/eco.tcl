@@ -4,8 +4,7 @@ open_stage_corners 11_route_detail
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/reports/eco.spef
+extract_routed $build_dir/11_route_detail.def $build_dir/reports/eco.spef
 read_spef $build_dir/reports/eco.spef
 # The port budgets follow the tree's mean arrival, which the constraints
 # take when they are read: read them again on the extracted wires, as the
@@ -96,6 +95,80 @@ for {set round 0} {$round < 20} {incr round} {
   }
 }
 puts "eco: $swaps cells moved to a faster flavour, $undone swaps undone for hold"
+
+# SLEW
+# The last pins near the transition limit are mended here, on the same
+# extraction as sign-off's: the driver of each pin within 5% of the limit
+# moves to a faster flavour, whose outline and pins are the same, so the
+# wires stay. Long top-level wires on M7 over the SRAMs, where no repeater
+# can stand, are the usual case. The scan ports are let free, since the timer
+# gives a net under case analysis no slew.
+set eco_slew_limit 76   ;# ps, 5% inside the constraints' 80 ps
+unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
+set_max_transition $eco_slew_limit [current_design]
+
+# Pins over the limit, from the timer's report, each line of which must parse.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(max slew|Pin\s+Limit|-+)} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      error "eco: unparsed slew report line: $line"
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+      set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] == 0} {
+      error "eco: slew report names an unknown pin $name"
+    }
+    lappend pins $pin
+  }
+  return $pins
+}
+
+set slew_swaps 0
+for {set round 0} {$round < 4} {incr round} {
+  set changed 0
+  set swapped {}
+  foreach pin [slew_violators] {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    if {[dict exists $swapped [get_full_name $inst]]} {
+      continue
+    }
+    dict set swapped [get_full_name $inst] 1
+    set master [get_property $inst ref_name]
+    set faster [faster_cell $master]
+    if {$faster eq "" || [[[ord::get_db_block] findInst [get_full_name $inst]] isDoNotTouch]} {
+      continue
+    }
+    replace_cell $inst $faster
+    incr slew_swaps
+    incr changed
+  }
+  if {$changed == 0} {
+    break
+  }
+}
+set left [llength [slew_violators]]
+puts "eco: $slew_swaps drivers moved to a faster flavour for slew, $left pins left within 5% of the limit"
+read_sdc $::env(PNR_SDC)
+set_propagated_clock [all_clocks]
 
 # RESULT
 report_worst_slack -max

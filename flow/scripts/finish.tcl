@@ -30,8 +30,7 @@ write_abstract_lef -bloat_occupied_layers $build_dir/$design.lef
 hook finish_gds
 
 # REPORTS
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final.spef
+extract_routed $build_dir/final.def $build_dir/final.spef
 read_spef $build_dir/final.spef
 read_sdc $::env(PNR_SDC)
 set_propagated_clock [all_clocks]

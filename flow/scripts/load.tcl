@@ -100,6 +100,22 @@ proc read_constraints {} {
   set_opt_config -disable_buffer_pruning 1
 }
 
+# EXTRACTION
+# A routed level's wires are extracted by OpenROAD from the DEF that its stage
+# wrote (extract.tcl gives the reason), in a process of its own.
+proc extract_routed {def spef} {
+  set lefs [concat $::env(PNR_LEFS) [env_or PNR_BLOCK_LEFS ""]]
+  set log [file rootname $spef].extract.log
+  if {[catch {exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_SPEF=$spef \
+      PLATFORM_DIR=$::platform_dir openroad -no_splash -no_init -threads 1 \
+      -exit $::script_dir/extract.tcl > $log 2>@1} err]} {
+    error "extraction of $def failed ($err); see $log"
+  }
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "extraction of $def wrote no parasitics; see $log"
+  }
+}
+
 proc save_stage {name} {
   write_db $::build_dir/$name.odb
   write_def $::build_dir/$name.def
