@@ -41,6 +41,7 @@ set clock_layers M4-M6
 set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}   ;# kOhm/um, from the extraction rules
 set route_slew_margin 10        ;# percent, for what detailed routing adds to global routes
 set route_slew_passes 1
+set slew_layer_capacitance {}  ;# no layer read as crowded in the electrical repair
 
 # PLACEMENT
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}

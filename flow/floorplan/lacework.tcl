@@ -49,6 +49,11 @@ set clock_layers M4-M7
 set supply_layer_resistance {M8 8.4e-3 M9 8.9e-3}   ;# kOhm/um, from the extraction rules
 set route_slew_margin 20       ;# extraction read long nets across the centre column 16% over global routes
 set route_slew_passes 2
+# Over the partitions the top routes on M7 alone, at its tightest pitch.
+# Extraction read up to 0.25 fF/um on such wires against the kit's mean
+# of 0.147, and a 90 um scan input from a BUFx6f stood at 82 ps, where the
+# electrical repair had reckoned 50 ps. That repair reads M7 as crowded.
+set slew_layer_capacitance {M7 0.25}   ;# fF/um
 
 # PLACEMENT
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}

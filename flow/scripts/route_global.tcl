@@ -97,10 +97,30 @@ puts "$stronger clock drivers made stronger"
 # The timer gives a net under case analysis no slew, while sign-off times
 # the scan enable tree and the scan inputs as they are. They are let free
 # for this repair and held again after it.
-unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
-repair_design -slew_margin $route_slew_margin
-read_sdc $::env(PNR_SDC)
-set_propagated_clock [all_clocks]
+# Where the floorplan names a crowded layer (slew_layer_capacitance), the
+# repair reads its wires at that capacitance, and the timing repair at the
+# kit's mean again: see the floorplan file.
+proc repair_slew {} {
+  set crowded [llength $::slew_layer_capacitance]
+  if {$crowded} {
+    foreach {layer capacitance} $::slew_layer_capacitance {
+      set_layer_rc -layer $layer -capacitance $capacitance
+    }
+    estimate_parasitics -global_routing
+  }
+  unset_case_analysis [get_ports [list $::scan_enable_port $::scan_in_port*]]
+  repair_design -slew_margin $::route_slew_margin
+  if {$crowded} {
+    source $::platform_dir/setRC.tcl
+    foreach {layer resistance} $::supply_layer_resistance {
+      set_layer_rc -layer $layer -resistance $resistance
+    }
+    estimate_parasitics -global_routing
+  }
+  read_sdc $::env(PNR_SDC)
+  set_propagated_clock [all_clocks]
+}
+repair_slew
 
 repair_timing -setup -hold -hold_margin $hold_margin
 detailed_placement
@@ -109,10 +129,7 @@ detailed_placement
 # the narrow column between the partitions, so the top repairs slew once
 # more on the legal places.
 if {$route_slew_passes > 1} {
-  unset_case_analysis [get_ports [list $scan_enable_port $scan_in_port*]]
-  repair_design -slew_margin $route_slew_margin
-  read_sdc $::env(PNR_SDC)
-  set_propagated_clock [all_clocks]
+  repair_slew
   detailed_placement
 }
 global_route -end_incremental -congestion_report_file $congestion
@@ -134,7 +151,20 @@ file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion
 check_placement -verbose
 
-# Detailed routing starts only from global routes without overflow.
+# Detailed routing starts only from global routes without overflow. The
+# incremental routes keep overflow that they met, which a whole new global
+# route can remove.
+file delete -force $build_dir/reports/10_route_global.incremental_congestion.rpt
+if {[file exists $congestion]} {
+  puts "incremental global routes left overflow: routing all nets again"
+  file rename -force $congestion $build_dir/reports/10_route_global.incremental_congestion.rpt
+  # The report would otherwise repeat the markers of the earlier routes.
+  set markers [$block findMarkerCategory "Global route"]
+  if {$markers ne "NULL"} {
+    odb::dbMarkerCategory_destroy $markers
+  }
+  global_route -congestion_report_file $congestion -verbose
+}
 if {[file exists $congestion]} {
   error "global routing left overflow, listed in $congestion"
 }
