@@ -24,8 +24,8 @@ PNR_STAGES := \
 pnr_deps_cts = flow/scripts/clock.tcl $($(1)_SDC_shift)
 pnr_deps_route_global = flow/scripts/clock.tcl $($(1)_SDC_shift)
 pnr_deps_route_detail := flow/scripts/clock.tcl
-pnr_deps_eco := flow/scripts/clock.tcl
-pnr_deps_finish = flow/scripts/clock.tcl $($(1)_BLOCK_GDS)
+pnr_deps_eco := flow/scripts/clock.tcl flow/scripts/extract.tcl
+pnr_deps_finish = flow/scripts/clock.tcl flow/scripts/extract.tcl $($(1)_BLOCK_GDS)
 lacework_BLOCK_GDS := $(channel_VIEW_GDS)
 
 # From the clock tree on, the stages also read the fast corner (PNR_HOLD_LIBS) for hold.
