@@ -44,7 +44,11 @@ set route_slew_passes 1
 set slew_layer_capacitance {}  ;# no layer read as crowded in the electrical repair
 
 # PLACEMENT
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
+# The repairs upsized flops to drive their loads once the placer no longer
+# buffered every net: 7,345 SDFHx4 where release 1.0 had 315. SDFHx4's clock
+# pin has 30% more capacitance than SDFHx1's and draws more on every edge;
+# without it the partition drew 30.73 mW against 31.43 at equal timing.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDFHx4_*}
 set place_density 0.68
 set place_seed 7
 

@@ -56,7 +56,12 @@ set route_slew_passes 2
 set slew_layer_capacitance {M7 0.25}   ;# fF/um
 
 # PLACEMENT
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
+# The repairs upsized flops to drive their loads once the placer no longer
+# buffered every net: 1,394 SDFHx4 where release 1.0 had 188. SDFHx4's clock
+# pin has 30% more capacitance than SDFHx1's and draws more on every edge,
+# and clock edges are most of the top's own power; without it the top's own
+# cells drew 13.51 mW against 14.88.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* SDFHx4_*}
 set place_density 0.55
 set place_seed 7
 
