@@ -129,6 +129,7 @@ reason = "scan_en is held by case analysis in each mode and changes only between
 # POWER
 # The feed points on M9 (power.sources) are the bump array's, written by make bump-sources
 # into the included signoff/lacework_bumps.toml. Each partition draws what its own power
-# run gave on the workload (31.87 mW in its whole run at ad50e1b), which the top's grid carries.
+# run gave on the workload, rounded up (30.727 mW in signoff run --only power on the layout
+# of the commit that set this value; 31.87 mW at release 1.0), which the top's grid carries.
 [power]
-macro_mw.channel = 31.9
+macro_mw.channel = 30.8
