@@ -359,9 +359,11 @@ Global placement is timing driven at a target density of 0.68 in a
 partition and 0.55 at the top. It weights nets by timing but adds no
 buffers of its own, because its repair planned a buffer tree for every net.
 It is followed by electrical repair, setup repair, a second electrical
-repair and legalization, and at the top by area recovery on the slack that
-is left. Every repair chooses from the full list of buffers, since with a
-pruned list it builds two INVx1 where one BUFx2 serves. Timing at this
+repair and legalization. Every repair chooses from the full list of
+buffers, since with a pruned list it builds two INVx1 where one BUFx2
+serves, and none may size a flop up to SDFHx4, whose clock pin draws 30%
+more on every edge (run record *Repair and scan-link waste*, section Flop
+sizes and power). Timing at this
 stage is at SS_aged with ideal clocks, the constraints' uncertainty and 5%
 OCV.
 

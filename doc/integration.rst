@@ -403,7 +403,10 @@ of each level are in ``build/signoff/LEVEL/``.
        supply connections
    * - ``LEVEL.spef``
      - SPEF
-     - the final stage's extraction
+     - the final stage's extraction, by OpenROAD from the final DEF with the
+       kit's rules and cut resistances (``flow/scripts/extract.tcl``), as
+       sign-off extracts; views written before 610c573 came from the layout
+       tool's own extractor
    * - ``LEVEL_func_CORNER.sdc``, ``LEVEL_shift_CORNER.sdc``
      - SDC
      - ``flow/scripts/handoff_sdc.tcl``, one file per mode and corner, with

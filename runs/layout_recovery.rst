@@ -325,10 +325,126 @@ pins to the partitions, behind repeaters chosen on global routes with
 40 um or more of routed wire after them. A trial that kept BUFx2 out of
 the repairs on global routes still left two pins over (87.2 ps at channel
 0's scan input, behind a BUFx12 in the first such layout), so the weak
-repeater is not the cause. We have not found why the repair's estimate
-is so far below the extracted slew on these nets.
-The top of c412793 has not had a whole run, so its power is not measured.
+repeater is not the cause. The cause is traced in section Transition
+at the top's scan inputs.
 
 Chains are still ordered before the clock tree, so 1,615 links inside the
 4,385 flops behind the delay lines' gate, which the tree splits into about
 240 leaf nets, still cross leaf nets.
+
+Transition at the top's scan inputs
+-----------------------------------
+
+The pins over the limit at c412793 were read on the layout of 610c573's
+flow and on sign-off's own parasitics (``signoff run --only
+slack,electrical``, its ``parasitics/SS_aged.spef``, loaded into a timing
+session of the flow). Three causes stood behind them, one after the other.
+
+- **The flow read other parasitics than sign-off.** Sign-off extracts with
+  OpenROAD from the DEF, with the cut layers' resistances of the kit's RC
+  file set on the technology. The flow's ECO and final stages extracted
+  with the layout tool's own extractor, and the kit's technology LEF gives
+  the cuts no resistance. On the 83 um M7 net from a BUFx6f repeater to
+  channel 1's scan input, both gave about 1,220 ohm, but the layout tool's
+  extractor read 19.8 fF in 27 segments where sign-off read 21.0 fF in 7,
+  and its slew at the far pin 74 ps where sign-off read 85 ps. From
+  610c573 both stages extract with OpenROAD from the stage's DEF, with the
+  kit's cut resistances (``flow/scripts/extract.tcl``), and the top's
+  final SPEF equals sign-off's byte for byte but for the date line (read on
+  the layouts of 610c573 and d1e63b6 at both levels). The ECO stage now also
+  moves the driver of each pin within 5% of the limit to a faster
+  flavour, on those parasitics.
+- **M7 over the partitions and SRAMs is crowded.** The partitions route up
+  to M6, so the top's wires over them run on M7 alone, at its tightest
+  pitch. Fitted over the top's 6,160 nets longer than 20 um, extraction
+  reads M7 at 0.163 fF/um, near the kit's mean of 0.147, but the nets that
+  run mostly on M7 read up to 1.75 times the estimate (about 0.25 fF/um).
+  The scan inputs come from pins on the south edge, and those of the north
+  partitions cross the centre column over the capture's two SRAMs, where no
+  repeater can stand: channel 2's scan input ran 90 um on M7 from a
+  BUFx6f below the SRAM and read 82 ps, where the repair on global routes
+  had reckoned 50 ps. From d1e63b6 the top's electrical repair on global
+  routes reads M7 at 0.25 fF/um (``slew_layer_capacitance``), and the
+  timing repair the kit's mean. That repair then sizes the drivers before
+  the SRAMs up; it still reports 15 drivers short of the 64 ps that its
+  margin aims at, but none is over the limit once extracted.
+- **Incremental global routes keep overflow.** With the new repair the
+  incremental routes left two gcell edges over by one track at the mouth
+  above the SRAMs, which stopped the flow before detailed routing. A
+  whole new global route has none, so the stage now routes all nets again
+  where the incremental routes leave overflow, after clearing the earlier
+  routes' markers (the router's report otherwise repeats them).
+
+Flop sizes and power
+--------------------
+
+With the top's transition mended (d1e63b6), ``signoff run --only power``
+read the top at 147.48 mW, against release 1.0's 143.25 mW. To compare by
+instance, release 1.0 (ad50e1b) was laid out again in a scratch checkout on
+this machine, and its top's power run gave 143.25 mW, its closing run's
+figure. By kind, at TT on the workload (mW; counts in brackets):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - top, own cells
+     - 1.0 (ad50e1b)
+     - d1e63b6
+     - b1ff363
+   * - SDFHx1 flops
+     - 7.03 (4,830)
+     - 4.05 (2,879)
+     - 4.83 (3,380)
+   * - SDFHx2 flops
+     - 0.78 (536)
+     - 1.95 (1,298)
+     - 3.17 (2,157)
+   * - SDFHx4 flops
+     - 0.28 (188)
+     - 2.89 (1,394)
+     - 0 (0)
+   * - clock buffers
+     - 4.77
+     - 5.02
+     - 4.53
+   * - other buffers and inverters
+     - 0.49
+     - 0.50
+     - 0.66
+   * - SRAMs (leakage only), logic, clock gates and other flops
+     - 0.50
+     - 0.48
+     - 0.54
+   * - all own cells
+     - 13.85
+     - 14.88
+     - 13.72
+
+The top's data logic hardly switches on the workload, so clock edges at the
+flops and in the tree are most of its power. Since global placement lost its
+own repair, the repairs after it drive a flop's loads by sizing the flop up
+where the placer used to buffer: the top held 1,394 SDFHx4 against 188, the
+partition 7,345 against 315. SDFHx4's clock pin has 0.58 fF against
+SDFHx1's 0.45 fF, and each one drew 2.1 uW against SDFHx1's 1.4 uW. Two
+tries on the top's layout, each in a scratch copy of 85ca705:
+
+- **A power price in the repairs** (``set_opt_config -area_per_power 1``,
+  which prices registers' clock pins): 147.19 mW. Threshold swaps at
+  placement fell from 69,670 to 18,804, but flops were sized up as before.
+  Not kept.
+- **SDFHx4 kept out of the repairs**: 146.11 mW with the partition still at
+  31.9 mW; the flops went to SDFHx2 and SDFHx1, and the top's own cells drew
+  13.51 mW. Kept at both levels from b1ff363.
+
+In the partition the same bar gave 30.727 mW against 31.429 (``signoff run
+--only power``), setup +3.7 ps and hold +10.5 ps against +2.8 and +10.4,
+with 20,864 SDFHx1 of the RVT flavour against 9,179. From 7847813 the top's
+power run takes each partition at 30.8 mW, its own run's figure rounded up,
+where it took 31.9 mW, release 1.0's partition figure. Release 1.0's top
+run took the partition at 31.1 mW, an earlier run's figure, while its own
+partition run read 31.87 mW, so its 143.25 mW is 3.1 mW below what the same
+top reads with its own partition's power. The top of b1ff363 reads
+141.92 mW with the partition at 30.8 mW (setup +11.9 ps, hold +12.0 ps,
+transition passing), with 33.3% SLVT cells against the specification's
+35% (``make vt-check``).

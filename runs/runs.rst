@@ -360,6 +360,57 @@ area is standard-cell area.
      - 0
      - 7,073
 
+   * - extraction by OpenROAD in the ECO and final stages; the top's electrical repair reads M7 as crowded; sign-off slack and electrical
+     - 610c573, d1e63b6
+     - lacework
+     - routed, GDS; transition passes
+     - +12.90 (sign-off +13.5)
+     - 0
+     - +12.17 (sign-off +12.2)
+     - 0
+     - not read
+     - not read
+   * - top power by instance: release 1.0 laid out again, then d1e63b6 (signoff run --only power)
+     - ad50e1b, d1e63b6
+     - lacework
+     - sign-off power: 143.25 mW, 147.48 mW
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - scratch try, a power price in the repairs (area_per_power 1)
+     - 85ca705 and the change
+     - lacework
+     - GDS; sign-off power 147.19 mW
+     - +12.07
+     - 0
+     - +11.97
+     - 0
+     - not read
+     - not read
+   * - SDFHx4 kept out of the repairs (scratch try on the top, then both levels)
+     - b1ff363
+     - channel
+     - GDS; sign-off slack, electrical, power 30.727 mW
+     - +4.26 (sign-off +3.7)
+     - 0
+     - +10.46 (sign-off +10.5)
+     - 0
+     - not read
+     - not read
+   * - SDFHx4 kept out of the repairs; partition taken at 30.8 mW
+     - b1ff363, 7847813
+     - lacework
+     - GDS; sign-off slack, electrical, power 141.92 mW
+     - +11.89 (sign-off +11.9)
+     - 0
+     - +12.00 (sign-off +12.0)
+     - 0
+     - not read
+     - not read
+
 Records: *First synthesis and the lane count* (``first_synthesis.rst``),
 *Partition placement timing* (``partition_placement_timing.rst``), *Routed
 partition ECO and the power run* (``routed_eco.rst``), *Partition sign-off
