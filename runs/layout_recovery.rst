@@ -448,3 +448,31 @@ top reads with its own partition's power. The top of b1ff363 reads
 141.92 mW with the partition at 30.8 mW (setup +11.9 ps, hold +12.0 ps,
 transition passing), with 33.3% SLVT cells against the specification's
 35% (``make vt-check``).
+
+Clean run of 7847813
+--------------------
+
+``make signoff`` on a clean checkout of 7847813 (empty ``build/``, alone
+on the machine, before CI had run on that commit) built both levels and
+ran both whole runs with ``--record`` and the own checks (excerpts in
+*Sign-off report excerpts*, section Clean run of 7847813):
+
+- Partition: SIGNOFF PASS, 28 checks, in 77 minutes. 122,650 placed cells
+  (goal 128,000), 21,136.0 um2, 30.73 mW, setup +3.7 ps, hold +10.5 ps,
+  IR 0.30%, mutants 28 of 30 and 17 of 20.
+- Top: SIGNOFF OPEN on its two mutant rows alone (23 of 30, 13 of 20, as
+  before; the mutant check, tried again, printed the same limit as the
+  row's 'tool:' reason), 28 checks passing, in 52 minutes. 52,568 placed
+  cells, 7,035.9 um2, 141.92 mW with the partition at 30.8 mW, setup
+  +11.9 ps, hold +12.0 ps, IR 1.04%.
+
+Cells by kind (``make cell-count`` on the same layouts, built again in the
+working checkout, whose final DEFs equal the clean run's byte for byte): the partition holds 32,422 repair buffers, 5,536 repair
+inverters, 3,003 hold buffers, 3,126 scan enable buffers and 800 clock
+tree and port buffers; the top 17,671 repair buffers, 36 repair
+inverters, 1,370 hold buffers, 837 scan enable buffers and 476 clock tree
+and port buffers. Against c38c6df the partition has 11,408 more placed
+cells, most of them repair buffers on flop outputs where the repairs had
+sized flops up to SDFHx4, for 168 um2 less cell area and 0.70 mW less
+power. Its scan links across two leaf clock nets are 5,729, with 602 hold
+buffers.

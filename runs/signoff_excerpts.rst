@@ -145,3 +145,98 @@ With the pin buffers the same check passes, and the pending rows had to go:
            fail pending/slew/func/SS_aged: nothing fails under the pending row
            lacework:electrical:slew/func/SS_aged: remove the row
    PASS  slack        42 of 42 items passed, 245 s
+
+Clean run of 7847813
+--------------------
+
+``make signoff`` on a clean checkout of 7847813, alone on the machine,
+before CI had run on that commit (README, section Layout recovery). The
+partition's run took 77 minutes at ``-j 4`` and the top's 52 at ``-j 8``.
+The figures lines are cut to the first items.
+
+Partition:
+
+.. code-block:: text
+
+   signoff 1.6d: channel (block, asap7)
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 45 s
+   PASS  size         2 of 2 items passed, 49 s
+   PASS  structure    6 of 6 items passed, 63 s
+   PASS  grid         7 of 7 items passed, 65 s
+   PASS  design       14 of 14 items passed, 119 s
+   PASS  crossings    3 of 3 items passed, 193 s
+   PASS  lvs          7 of 7 items passed, 310 s
+   PASS  equiv        6 of 6 items passed, 707 s
+   PASS  parasitics   3 of 3 items passed, 937 s
+   PASS  electrical   13 of 13 items passed, 937 s
+   PASS  rtl          7 of 7 items passed, 940 s
+   PASS  slack        36 of 36 items passed, 944 s
+   PASS  corners      13 of 13 items passed, 944 s
+   PASS  power        3 of 3 items passed, 1440 s
+   PASS  exceptions   3 of 3 items passed, 1453 s
+   PASS  constrained  19 of 19 items passed, 1455 s
+   PASS  clocks       10 of 10 items passed, 1455 s
+   PASS  sdc          22 of 22 items passed, 1455 s
+   PASS  macros       11 of 11 items passed, 1495 s
+   PASS  coverage     3 of 3 items passed, 1811 s
+   PASS  ir           2 of 2 items passed, 1835 s
+   PASS  bench        15 of 15 items passed, 1847 s
+   PASS  routing      6 of 6 items passed, 2163 s
+   PASS  drc          3 of 3 items passed, 3265 s
+   PASS  gatesim      24 of 24 items passed, 3540 s
+   PASS  mutants      2 of 2 items passed, 4011 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: bench_sample_cycles=90 bench_adjacent_rejection_db=63.155 bench_cancellation_db=23.136 synth_cells=78045 die_area_um2=29298 core_area_um2=289 ...
+   SIGNOFF PASS channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top:
+
+.. code-block:: text
+
+   signoff 1.6d: lacework (block, asap7)
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 32 s
+   PASS  structure    7 of 7 items passed, 39 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 105 s
+   PASS  equiv        6 of 6 items passed, 132 s
+   PASS  crossings    10 of 10 items passed, 135 s
+   PASS  placement    4 of 4 items passed, 142 s
+   PASS  bench        16 of 16 items passed, 200 s
+   PASS  grid         7 of 7 items passed, 226 s
+   PASS  parasitics   3 of 3 items passed, 288 s
+   PASS  electrical   13 of 13 items passed, 290 s
+   PASS  slack        42 of 42 items passed, 290 s
+   PASS  corners      13 of 13 items passed, 293 s
+   PASS  rtl          7 of 7 items passed, 347 s
+   PASS  routing      6 of 6 items passed, 718 s
+   PASS  constrained  19 of 19 items passed, 718 s
+   PASS  clocks       16 of 16 items passed, 724 s
+   PASS  exceptions   3 of 3 items passed, 730 s
+   PASS  sdc          23 of 23 items passed, 766 s
+   PASS  power        4 of 4 items passed, 774 s
+   PASS  coverage     3 of 3 items passed, 779 s
+   PASS  macros       11 of 11 items passed, 795 s
+   PASS  gatesim      24 of 24 items passed, 799 s
+   PASS  ir           2 of 2 items passed, 1015 s
+   PASS  lvs          7 of 7 items passed, 1248 s
+   OPEN  mutants      0 of 2 items passed, 1582 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent) [open: ...]
+           fail control: 65 % (at least 70), 13 of 20 caught (0 others proved equivalent) [open: ...]
+   PASS  drc          3 of 3 items passed, 3379 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: bench_sample_cycles=90 bench_adjacent_rejection_db=63.155 bench_cancellation_db=23.136 synth_cells=32155 die_area_um2=1.5952e+05 core_area_um ...
+   SIGNOFF OPEN lacework (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
