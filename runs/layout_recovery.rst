@@ -465,6 +465,12 @@ ran both whole runs with ``--record`` and the own checks (excerpts in
   row's 'tool:' reason), 28 checks passing, in 52 minutes. 52,568 placed
   cells, 7,035.9 um2, 141.92 mW with the partition at 30.8 mW, setup
   +11.9 ps, hold +12.0 ps, IR 1.04%.
+- Own checks: all pass. SLVT 13.1% and 33.3% (limit 35%); flat timing
+  setup +11.9 ps, hold +10.5 ps, insertion 434.5 and 271.5 ps, skew 70.6
+  and 52.6 ps, clock transition at most 45.2 ps; full-load standard-cell
+  power 180.65 mW at TT (release 1.0: 191.37 mW), idle 6.88 mW (3.8%);
+  both routed netlists proved equal to the RTL. The whole ``make
+  signoff``, build included, took 163 minutes and ended with exit 0.
 
 Cells by kind (``make cell-count`` on the same layouts, built again in the
 working checkout, whose final DEFs equal the clean run's byte for byte): the partition holds 32,422 repair buffers, 5,536 repair
