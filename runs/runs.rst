@@ -410,6 +410,26 @@ area is standard-cell area.
      - 0
      - not read
      - not read
+   * - make signoff on a clean checkout, alone, before CI ran on the commit: partition SIGNOFF PASS, 28 checks
+     - 7847813
+     - channel
+     - sign-off
+     - +3.7
+     - 0
+     - +10.5
+     - 0
+     - 0
+     - 21,136
+   * - the same run, top: SIGNOFF OPEN on its two mutant rows alone (23 of 30, 13 of 20, both pending); own checks all pass
+     - 7847813
+     - lacework
+     - sign-off
+     - +11.9
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 7,036
 
 Records: *First synthesis and the lane count* (``first_synthesis.rst``),
 *Partition placement timing* (``partition_placement_timing.rst``), *Routed
