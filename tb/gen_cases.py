@@ -505,7 +505,11 @@ def first_nonzero(model, k, name="x"):
 # RUNS
 
 def build_workload(case):
-    strobes = 560
+    # The traffic runs until every lane's history has held data for many
+    # sample periods, so that its last periods give the activity of full
+    # load. e(n) reaches the history about 32 periods after the traffic
+    # starts.
+    strobes = 4 * (LANES * SLICE + 100)
     case.preamble()
 
     # Each channel is enabled alone while its taps are written, because an
