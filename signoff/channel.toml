@@ -64,12 +64,12 @@ reason = "scan_en is held by case analysis in each mode and changes only between
 
 # POWER
 # Power and IR drop are taken at sustained full load: the last 20 sample periods of
-# the workload's traffic (strobes 480 to 560), when all four channels run and adapt
-# and the canceller history holds the most samples. The times are those that
-# tests/idle/workload_activity.sv prints with +first_strobe=480 +last_strobe=560.
+# the workload's traffic (strobes 2,368 to 2,448), when all four channels run and
+# adapt and every tap of every lane multiplies history data. The times are those that
+# tests/idle/workload_activity.sv prints with +first_strobe=2368 +last_strobe=2448.
 [power]
-from_ns = 33135.5
-to_ns = 34377.5
+from_ns = 62446.7
+to_ns = 63688.7
 
 # LAYOUT SIZE
 # Release 1.0 placed 145,216 cells, most of them repair inverter pairs and

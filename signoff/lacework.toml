@@ -128,12 +128,13 @@ reason = "scan_en is held by case analysis in each mode and changes only between
 
 # POWER
 # Power and IR drop are taken at sustained full load, over the partition's window:
-# strobes 480 to 560 of the workload, when all four channels run and adapt. The feed
+# strobes 2,368 to 2,448 of the workload, the last 20 sample periods of its traffic,
+# when all four channels run and adapt and every tap multiplies history data. The feed
 # points on M9 (power.sources) are the bump array's, written by make bump-sources into
 # the included signoff/lacework_bumps.toml. Each partition draws what its own power run
-# gave on that window, rounded up (69.83 mW in signoff run --only power on the layout of
-# the commit that set this value), which the top's grid carries.
+# gave on that window, rounded up (79.95 mW in signoff run --only power,ir on the
+# partition layout of 0efd965), which the top's grid carries.
 [power]
-from_ns = 33135.5
-to_ns = 34377.5
-macro_mw.channel = 69.9
+from_ns = 62446.7
+to_ns = 63688.7
+macro_mw.channel = 80.0
