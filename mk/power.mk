@@ -3,9 +3,9 @@
 # list must equal the one written from the current layout.
 BUMP_SOURCES := signoff/lacework_bumps.toml
 
-# Bumps stand 43.2 um apart each way, on every fourth crossing of a net's
-# M8 and M9 straps, which repeat every 10.8 um.
-BUMP_EVERY := 4
+# Bumps stand 43.2 um apart each way, on every sixth crossing of a net's
+# M8 and M9 straps, which repeat every 7.2 um.
+BUMP_EVERY := 6
 
 .PHONY: bump-sources bump-sources-check
 

@@ -35,10 +35,13 @@ set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.3}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m7 {width 0.544 spacing 0.544 pitch 10.8 offset 1.0}
-# M8 and M9 carry power alone. At 10.8 um an M8 strap of each net crosses
-# every partition pin within 5.4 um of where the partition draws its current.
-set strap_m8 {width 2.0 spacing 1.6 pitch 10.8 offset 2.0}
-set strap_m9 {width 2.0 spacing 1.6 pitch 10.8 offset 2.0}
+# M8 and M9 carry power alone, and the partitions' current reaches the bumps
+# over them. Their straps are at the kit's widest (2.0 um), so the drop is
+# cut by a tighter pitch: 7.2 um, with the 1.6 um gap that a 2 um strap
+# needs, gives each net 28% of both layers, and six pitches make the bump
+# pitch.
+set strap_m8 {width 2.0 spacing 1.6 pitch 7.2 offset 2.0}
+set strap_m9 {width 2.0 spacing 1.6 pitch 7.2 offset 2.0}
 set strap_sram_m5 {width 0.12 spacing 0.072 pitch 2.16 offset 0.6}
 set sram_grid_halo 1.08         ;# inside the row cut, so the rails beside a macro still meet core straps
 set cut_pitch_m6_m7 0.078
