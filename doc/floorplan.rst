@@ -264,8 +264,8 @@ core straps.
      - partition (pins) / top
    * - M8, M9
      - 2.0
-     - 10.8
-     - 37%
+     - 7.2
+     - 56%
      - top, whole die
 
 The pitch is that of a VDD and VSS pair. Vias between M6 and M7 and
@@ -309,9 +309,10 @@ The top's 10.5 mV covers the M9 and M8 mesh from the bumps down to the
 partitions' M7 pins and the top's own rows. Sign-off draws a partition's
 current from its M7 pins along a line through its centre, and each M7 pin
 carries it to the nearest M8 strap of its net. M8 and M9 carry power alone,
-so both repeat every 10.8 um at the kit's widest strap, and no point of a
-pin is more than 5.4 um from an M8 strap of its net. A bump array at
-43.2 um lands every bump on a crossing of its own net. The sign-off IR
+so both use the kit's widest strap (2.0 um), 1.6 um apart, and repeat
+every 7.2 um, so that no point of a pin is more than
+3.6 um from an M8 strap of its net. A bump array at 43.2 um, six
+pitches, lands every bump on a crossing of its own net. The sign-off IR
 run, with the bump array as its sources and the power of sustained full
 load, is the measure at both levels.
 

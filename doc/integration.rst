@@ -331,16 +331,18 @@ switches or retention, and the SRAMs share it. The nominal supply is 0.7 V.
 M8 and M9 carry the block's power over its whole area, and the M9 straps
 are its supply pins, fed from the chip's bump array above the block. The IR
 analysis takes each rail's bumps 43.2 um apart in both directions, on every
-fourth crossing of its own M8 and M9 straps (10.8 um apart), with the two
+sixth crossing of its own M8 and M9 straps (7.2 um apart), with the two
 nets' rows staggered by 21.6 um: 91 bumps for ``VDD`` and 78 for ``VSS``,
 with pads of about 16 um (signoff/lacework_bumps.toml, written by ``make
 bump-sources`` from the routed top). A sparser bump map needs a new IR run.
 
 The static drop budget of 2% per rail is the block's own, and the drop in
 the package and the bumps comes on top of it. Power and drop are taken at
-sustained full load, over strobes 480 to 560 of the workload, when all four
-channels run and adapt. Figures below are from the layouts of commit
-0efd965, with sign-off's power and IR checks run alone.
+sustained full load, over strobes 2,368 to 2,448 of the workload, the last
+20 sample periods of its traffic, when all four channels run and adapt and
+every tap of both lanes multiplies history data. Figures below are from
+sign-off's power and IR checks run alone on the partition layout of commit
+0efd965 and the top layout of commit 513319d.
 
 .. list-table::
    :header-rows: 1
@@ -352,19 +354,18 @@ channels run and adapt. Figures below are from the layouts of commit
      - run
    * - partition
      - 0.5%
-     - 0.39% (2.70 mV on ``VSS``, 0.37% on ``VDD``) at 69.44 mW
+     - 0.43% (3.01 mV on ``VSS``, 0.375% on ``VDD``) at 79.95 mW
      - sign-off checks run alone on the partition
    * - top, from the bumps to the partitions' M7 pins
      - 1.5%
-     - 1.33% (9.30 mV on ``VDD``, 1.12% on ``VSS``) at 298.55 mW, each
-       partition taken at 69.9 mW
+     - 1.01% (7.09 mV on ``VDD``, 0.93% on ``VSS``) at 339.31 mW, each
+       partition taken at 80.0 mW
      - sign-off checks run alone on the top
 
-The workload never fills lane 1's history, which starts 256 samples back,
-so with every slice holding data the block draws somewhat more than these
-figures, and no run measures it. At TT with every channel disabled,
-standard-cell power is 7.18 mW against 184.16 mW over strobes 200 to 280
-(idle-power check in the clean ``make signoff`` of f5430fe, SRAMs aside).
+At TT with every channel disabled, standard-cell power is 7.18 mW against
+184.16 mW over strobes 200 to 280 (idle-power check in the clean ``make
+signoff`` of f5430fe, SRAMs aside). That full-load window comes before the
+histories fill, so the idle share against a filled history is lower still.
 
 Hand-off views
 --------------

@@ -520,6 +520,26 @@ area is standard-cell area.
      - 0
      - 0
      - 
+   * - workload of 2,448 strobes, power window at strobes 2,368 to 2,448: sign-off power and IR alone pass, 79.95 mW, IR 0.430% on VSS (layout of 0efd965)
+     - 8a3fb9c
+     - channel
+     - GDS; sign-off checks alone
+     - +7.82
+     - 0
+     - +10.01
+     - 0
+     - 0
+     - 
+   * - M8 and M9 straps every 7.2 um, partitions at 80.0 mW: sign-off power, IR, slack, electrical and grid alone pass, 339.31 mW, IR 1.01% on VDD
+     - 513319d
+     - lacework
+     - GDS; sign-off checks alone
+     - +10.65 (sign-off +11.2)
+     - 0
+     - +11.81 (sign-off +11.4)
+     - 0
+     - 0
+     - 27,422
 
 Records: *First synthesis and the lane count* (``first_synthesis.rst``),
 *Partition placement timing* (``partition_placement_timing.rst``), *Routed
@@ -528,4 +548,5 @@ and the top's clock* (``partition_signoff_top_clock.rst``), *Partition pin
 buffers and the top's register branches* (``port_buffers_top_tree.rst``),
 *Closing run and release 1.0* (``closing_release.rst``), *Repair and
 scan-link waste* (``layout_recovery.rst``), *Static drop at full load and
-scan shift on the final netlist* (``full_load_ir.rst``).
+scan shift on the final netlist* (``full_load_ir.rst``), *Power and IR
+with every history filled* (``full_history_power.rst``).
