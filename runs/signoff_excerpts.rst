@@ -397,3 +397,39 @@ The IR items of both runs' ``report.json``, each after its level and status:
    channel   pass drop/VSS: 0.38571 % (at most 0.5), 2.7 mV at clkbuf_leaf_5__030382_ (46.062, 84.24)
    lacework  pass drop/VDD: 1.3289 % (at most 1.5), 9.3 mV at u_channel3 (445.572, 73.605)
    lacework  pass drop/VSS: 1.1211 % (at most 1.5), 7.85 mV at u_channel3 (446.66, 73.605)
+
+Power and IR with every history filled
+--------------------------------------
+
+Sign-off's power and IR checks alone with the power window at strobes
+2,368 to 2,448 of the lengthened workload: the partition layout of 0efd965
+(``-j 8``), then the top laid out again at 513319d, each partition at
+80.0 mW, with its slack, electrical and grid checks (``-j 4``). The
+verdict lines are cut after the list of checks not run.
+
+.. code-block:: text
+
+   signoff 1.6d: channel (block, asap7); logs in build/signoff/p25_channel
+   PASS  power        3 of 3 items passed, 2261 s
+   PASS  ir           2 of 2 items passed, 2576 s
+   SIGNOFF PARTIAL channel (not signed off): 2 passed; not run: ...
+
+   signoff 1.6d: lacework (block, asap7); logs in build/signoff/p25_lacework
+   PASS  electrical   13 of 13 items passed, 561 s
+   PASS  slack        42 of 42 items passed, 562 s
+   PASS  grid         7 of 7 items passed, 584 s
+   PASS  power        4 of 4 items passed, 656 s
+   PASS  ir           2 of 2 items passed, 1043 s
+   SIGNOFF PARTIAL lacework (not signed off): 5 passed; not run: ...
+
+The power and IR items of both runs' ``report.json``, each after its level
+and status:
+
+.. code-block:: text
+
+   channel   pass total: 79.95 mW on the run test=workload, mode func, corner TT
+   channel   pass drop/VDD: 0.375 % (at most 0.5), 2.62 mV at u_canceller.g_lane[0].u_lane.u_taps.u_macro (88.636, 109.776)
+   channel   pass drop/VSS: 0.43014 % (at most 0.5), 3.01 mV at clkbuf_leaf_5__030382_ (46.062, 84.24)
+   lacework  pass total: 339.3 mW on the run test=workload, mode func, corner TT
+   lacework  pass drop/VDD: 1.0124 % (at most 1.5), 7.09 mV at u_channel3 (445.572, 73.605)
+   lacework  pass drop/VSS: 0.93 % (at most 1.5), 6.51 mV at clkbuf_leaf_3__06310_ (327.456, 144.18)
