@@ -298,7 +298,7 @@ through the top's port buffers and repeaters to the partitions' own ports.
    * - ``scan_in``, ``scan_out``
      - chain
      - clock
-     - flops (layouts of 0efd965)
+     - flops (layouts of 513319d)
    * - ``8k`` to ``8k + 7``
      - chains 0 to 7 of partition ``u_channel<k>``
      - ``core_clk``
@@ -318,7 +318,7 @@ an asynchronous reset. The scan flops have only an inverted output, so each
 stage inverts the shifted data, and repair may add inverters on a link. The
 polarity of each chain is therefore taken from the final netlist, which the
 scan shift simulation (``make scan-check``) shifts through. In the layouts
-of 0efd965 chains 0, 2 and 5 of each partition and chain 35 come out
+of 513319d chains 0, 2 and 5 of each partition and chain 35 come out
 inverted.
 No test patterns are delivered.
 
@@ -341,8 +341,7 @@ the package and the bumps comes on top of it. Power and drop are taken at
 sustained full load, over strobes 2,368 to 2,448 of the workload, the last
 20 sample periods of its traffic, when all four channels run and adapt and
 every tap of both lanes multiplies history data. Figures below are from
-sign-off's power and IR checks run alone on the partition layout of commit
-0efd965 and the top layout of commit 513319d.
+the whole sign-off runs of the clean ``make signoff`` of commit 513319d.
 
 .. list-table::
    :header-rows: 1
@@ -355,16 +354,16 @@ sign-off's power and IR checks run alone on the partition layout of commit
    * - partition
      - 0.5%
      - 0.43% (3.01 mV on ``VSS``, 0.375% on ``VDD``) at 79.95 mW
-     - sign-off checks run alone on the partition
+     - partition's whole run
    * - top, from the bumps to the partitions' M7 pins
      - 1.5%
      - 1.01% (7.09 mV on ``VDD``, 0.93% on ``VSS``) at 339.31 mW, each
        partition taken at 80.0 mW
-     - sign-off checks run alone on the top
+     - top's whole run
 
-At TT with every channel disabled, standard-cell power is 7.18 mW against
-184.16 mW over strobes 200 to 280 (idle-power check in the clean ``make
-signoff`` of f5430fe, SRAMs aside). That full-load window comes before the
+At TT with every channel disabled, standard-cell power is 7.24 mW against
+183.42 mW over strobes 200 to 280 (idle-power check in the same run, SRAMs
+aside). That full-load window comes before the
 histories fill, so the idle share against a filled history is lower still.
 
 Hand-off views

@@ -115,9 +115,48 @@ checks pass: setup +11.2 ps at SS_aged and hold +11.4 ps at FF, against
 +17.0 and +11.8 ps on 0efd965. Power is 339.31 mW. The flow's own final
 report read +10.65 ps and +11.81 ps.
 
+Clean run
+---------
+
+``make signoff`` on a clean checkout of 513319d laid out both levels again,
+byte for byte as above (the final DEFs are equal), and ran both whole
+sign-off runs and the own checks. The own checks' gate-level activity
+runs (the workload to strobe 280 and the idle run) were built ahead in the
+same checkout beside the partition's whole run, and ``make own-checks``
+ran once there too; ``make signoff``'s own checks then reused the two
+activity files and ran every check again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+     - time
+   * - partition, whole run (``-j 4``)
+     - SIGNOFF PASS, 28 checks; 79.95 mW, 0.430% on ``VSS``; setup
+       +7.8 ps, hold +9.9 ps; mutants 28 of 30 and 17 of 20
+     - 123 min
+   * - top, whole run (``-j 8``)
+     - SIGNOFF OPEN, 28 checks pass (DRC among them) and the mutant check
+       is open (23 of 30, 13 of 20, as before); 339.31 mW, 1.01% on
+       ``VDD``; setup +11.2 ps, hold +11.4 ps
+     - 106 min
+   * - own checks
+     - all pass: flat setup +11.3 ps and hold +10.1 ps, insertion 469.6
+       and 289.7 ps, skew 84.6 and 50.0 ps, clock transition 46.0 and
+       35.2 ps; trunk layers 99.8% and 99.5% to 99.7%; idle power 7.24 mW,
+       3.9% of 183.42 mW; SLVT 13.1% and 19.1%; scan shift 8 of 8 and 36
+       of 36 chains; reset; equivalence; floorplan; bump feed points
+     - about 20 min
+
+The partition and the top are the layouts of the runs alone above, and
+their power and IR figures are the same. The top's whole run noted that
+its twelve bench runs took 156 s in all, over the 40 s that keeps the
+gate-level and mutant checks quick, because of the lengthened workload.
+
 Not run
 -------
 
-The DRC check on the new top was left to the clean run. The idle-power
-check keeps its full-load window at strobes 200 to 280, before the
-histories fill, which makes its share stricter.
+The idle-power check keeps its full-load window at strobes 200 to 280,
+before the histories fill, which makes its share stricter. Release 1.1
+(``make release`` and ``make handoff`` on a clean checkout) was not made.

@@ -327,5 +327,6 @@ Not run
 -------
 
 The whole sign-off runs of both levels and ``make signoff`` on a clean
-checkout have not run on the layouts of 0efd965, nor have the bench,
-coverage, mutant, gate-level, rtl and equiv checks on their netlists.
+checkout were not made on the layouts of 0efd965. They were made on those
+of 513319d, whose partition is 0efd965's and whose top has denser M8 and
+M9 straps (run record *Power and IR with every history filled*).

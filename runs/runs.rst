@@ -540,6 +540,26 @@ area is standard-cell area.
      - 0
      - 0
      - 27,422
+   * - clean make signoff: SIGNOFF PASS, 28 checks; 79.95 mW, IR 0.430%
+     - 513319d
+     - channel
+     - sign-off
+     - +7.8
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 21,240
+   * - clean make signoff: SIGNOFF OPEN, 28 checks pass with DRC, mutants open; 339.31 mW, IR 1.01%; own checks pass
+     - 513319d
+     - lacework
+     - sign-off
+     - +11.2
+     - 0
+     - +11.4
+     - 0
+     - 0
+     - 7,052
 
 Records: *First synthesis and the lane count* (``first_synthesis.rst``),
 *Partition placement timing* (``partition_placement_timing.rst``), *Routed

@@ -433,3 +433,103 @@ and status:
    lacework  pass total: 339.3 mW on the run test=workload, mode func, corner TT
    lacework  pass drop/VDD: 1.0124 % (at most 1.5), 7.09 mV at u_channel3 (445.572, 73.605)
    lacework  pass drop/VSS: 0.93 % (at most 1.5), 6.51 mV at clkbuf_leaf_3__06310_ (327.456, 144.18)
+
+Clean run of 513319d
+--------------------
+
+``make signoff`` on a clean checkout of 513319d. The partition's whole
+run took 123 minutes at ``-j 4``, partly beside the own checks' activity
+runs and ``make own-checks`` in the same checkout. The figures lines are
+cut.
+
+Partition:
+
+.. code-block:: text
+
+   signoff 1.6d: channel (block, asap7); logs in build/signoff/channel
+   N/A   frozen       the configuration freezes nothing
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 73 s
+   PASS  placement    4 of 4 items passed, 73 s
+   PASS  structure    6 of 6 items passed, 101 s
+   PASS  grid         7 of 7 items passed, 115 s
+   PASS  design       14 of 14 items passed, 123 s
+   PASS  crossings    3 of 3 items passed, 303 s
+   PASS  equiv        6 of 6 items passed, 351 s
+   PASS  lvs          7 of 7 items passed, 592 s
+   PASS  parasitics   3 of 3 items passed, 1735 s
+   PASS  electrical   13 of 13 items passed, 1735 s
+   PASS  slack        36 of 36 items passed, 1746 s
+   PASS  corners      13 of 13 items passed, 1748 s
+   PASS  exceptions   3 of 3 items passed, 2852 s
+   PASS  constrained  19 of 19 items passed, 2853 s
+   PASS  clocks       10 of 10 items passed, 2853 s
+   PASS  sdc          22 of 22 items passed, 2854 s
+   PASS  macros       11 of 11 items passed, 2942 s
+   PASS  bench        15 of 15 items passed, 3108 s
+   PASS  rtl          7 of 7 items passed, 3387 s
+   PASS  coverage     3 of 3 items passed, 3524 s
+   PASS  power        3 of 3 items passed, 3884 s
+   PASS  ir           2 of 2 items passed, 4294 s
+   PASS  routing      6 of 6 items passed, 5086 s
+   PASS  drc          3 of 3 items passed, 6812 s
+   PASS  gatesim      24 of 24 items passed, 6818 s
+   PASS  mutants      2 of 2 items passed, 7381 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=21240 wire_length_um=5.3089e+05 power_mw=79.947 period_ns=0.6896 setup_slack_ns=0.007786 hold_slack_ns=0.009882 ...
+   SIGNOFF PASS channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Top, 106 minutes at ``-j 8``:
+
+.. code-block:: text
+
+   signoff 1.6d: lacework (block, asap7); logs in build/signoff/lacework
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  size         2 of 2 items passed, 70 s
+   PASS  structure    7 of 7 items passed, 76 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  design       14 of 14 items passed, 148 s
+   PASS  equiv        6 of 6 items passed, 170 s
+   PASS  placement    4 of 4 items passed, 298 s
+   PASS  crossings    10 of 10 items passed, 435 s
+   PASS  bench        16 of 16 items passed, 457 s
+   PASS  rtl          7 of 7 items passed, 618 s
+   PASS  grid         7 of 7 items passed, 654 s
+   PASS  electrical   13 of 13 items passed, 689 s
+   PASS  parasitics   3 of 3 items passed, 693 s
+   PASS  slack        42 of 42 items passed, 695 s
+   PASS  corners      13 of 13 items passed, 702 s
+   PASS  coverage     3 of 3 items passed, 702 s
+   PASS  gatesim      24 of 24 items passed, 1457 s
+   PASS  constrained  19 of 19 items passed, 1598 s
+   PASS  clocks       16 of 16 items passed, 1598 s
+   PASS  exceptions   3 of 3 items passed, 1599 s
+   PASS  sdc          23 of 23 items passed, 1602 s
+   PASS  macros       11 of 11 items passed, 1618 s
+   PASS  power        4 of 4 items passed, 1702 s
+   PASS  routing      6 of 6 items passed, 1733 s
+   PASS  ir           2 of 2 items passed, 2294 s
+   PASS  lvs          7 of 7 items passed, 2572 s
+   OPEN  mutants      0 of 2 items passed, 2573 s
+   PASS  drc          3 of 3 items passed, 6338 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   figures: ... cell_area_um2=7052.2 wire_length_um=3.5021e+05 power_mw=339.31 period_ns=0.6896 setup_slack_ns=0.011178 hold_slack_ns=0.011379 ...
+   SIGNOFF OPEN lacework (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's IR items and the first mutant item, after their status:
+
+.. code-block:: text
+
+   pass drop/VDD: 1.0124 % (at most 1.5), 7.09 mV at u_channel3 (445.572, 73.605)
+   pass drop/VSS: 0.93 % (at most 1.5), 6.51 mV at clkbuf_leaf_3__06310_ (327.456, 144.18)
+   fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent) [open: tool: ...]
