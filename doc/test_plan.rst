@@ -100,7 +100,8 @@ Runs
      - All 64 taps of every lane of every channel active and adapting, in
        pairs of both selects with delays from 0 to 255, written one channel
        at a time with pipelined transfers; closed-loop echo with a cubic
-       term; 560 strobes at 22, 23, 22, 23 cycles.
+       term; 4 × (LANES × 256 + 100) strobes (2,448 at LANES = 2) at 22,
+       23, 22, 23 cycles.
      - Every ``wbo`` sample, taps kept over a disable, tap read-back,
        the low words of taps 0 to 4 of every lane after traffic (the
        lanes' prefetch buffers), ``DROPS`` 0, no pending bit. Prints
@@ -231,19 +232,20 @@ Runs
 Run time
 --------
 
-The runs are sized for about 40 s of processor time together in Verilator,
-because gate-level simulation and mutation testing repeat them. The RTL
-build that sign-off's bench check makes takes longer: 70 s for the twelve
-runs at 86cde59 (``--only design,bench`` at the top), where the same build
-of ``make bench`` took about 62 s on the cases of 9f7c2ea. The large
-cross-term phase of ``cubic_echo`` and the review cases added the
-difference. The mutant check's netlist build runs them in 28.5 s, against
-20.1 s on the cases of 9f7c2ea. An enabled channel costs several times the
-rest of the design per core cycle, so each run enables only the channels it
-needs, and disables them before long register phases. ``capture`` alone
-needs 2,048 samples of one channel, about a quarter of the total. Tap
-programming and capture readout run the fabric clock at 1.2 ns, since those
-phases check data and not bus timing; every other phase runs it at 2.5 ns.
+Gate-level simulation and mutation testing repeat the runs, and sign-off
+notes more than 40 s of processor time in all as slow for both; the runs
+take more than that. ``make bench`` at 11a1d13 takes 98.8 s on one job,
+``workload`` 14.9 s of it. The RTL build that sign-off's bench check makes
+takes longer: 141 s for the twelve runs at the partition and 156 s at the
+top in the clean ``make signoff`` of 513319d, whose runs are those of
+11a1d13. The mutant check's netlist build of that run takes 52.3 s for them
+at the partition and 66.5 s at the top. An enabled channel costs several
+times the rest of the design per core cycle, so each run enables only the
+channels it needs, and disables them before long register phases.
+``capture`` alone needs 2,048 samples of one channel, about a third of the
+total (31.8 s in that ``make bench``). Tap programming and capture readout
+run the fabric clock at 1.2 ns, since those phases check data and not bus
+timing; every other phase runs it at 2.5 ns.
 
 What the bench does not cover
 -----------------------------
